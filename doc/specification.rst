@@ -1,0 +1,359 @@
+Lacewing-LZD specification
+==========================
+
+Lacewing-LZD decompresses chunked LZ streams between the SSD path and memory.
+Software queues jobs over APB. For each job the block reads the compressed
+source through a 256-bit AXI4 read master, decodes its chunks in six copy
+engines into a 24 KiB output window, and writes the decompressed stream in
+order through a 256-bit AXI4 write master. The block is one flat level,
+``lacewing``, built in ASAP7 for 1.0 GHz in two revisions: ``base``, and
+``delta``, which adds delta literals in the same outline, pins and macros.
+
+Ports, registers, reset behaviour and every ordering rule seen from outside
+are in *Lacewing-LZD interface*. This document covers the stream format, the
+units and their internal interfaces, the window protocol, and the budgets.
+
+Stream format
+-------------
+
+A job's source is a sequence of chunks that fills the source length exactly.
+Every chunk is self-contained: its matches reach back only within its own
+output.
+
+Chunk layout
+~~~~~~~~~~~~
+
+A chunk starts on an 8-byte boundary with an 8-byte header, read as one
+little-endian 64-bit word. The literal stream follows, padded with zero bytes
+to a multiple of 8, and then the command stream, padded the same way. The next
+chunk starts right after the padded command stream, so a chunk takes
+``8 + pad8(lit_len) + pad8(cmd_len)`` bytes of source.
+
+============  =========  ====================================================
+Bits          Field      Rule
+============  =========  ====================================================
+12:0          out_len    output bytes of the chunk, 1 to 4096
+28:16         lit_len    literal stream bytes, 0 to out_len
+44:32         cmd_len    command stream bytes, 1 to 4096
+48            delta      delta literals (revision ``delta`` only)
+all others    reserved   must be zero
+============  =========  ====================================================
+
+A header that breaks any rule in the table is malformed. In revision ``base``
+a set delta flag is malformed too.
+
+Tokens
+~~~~~~
+
+The command stream is a byte sequence of tokens. A token is:
+
+1. A token byte. Bits 7:4 are the literal field ``L`` and bits 3:0 the match
+   field ``F``.
+2. If ``L`` is 15, literal extension bytes. Each adds its value to the literal
+   run, and the next byte is read while the last one was 255.
+3. The literal run: the next ``L`` bytes of the literal stream are output.
+4. If the output has now reached ``out_len``, the chunk ends here. ``F`` must
+   be zero, and no offset or match extension follows.
+5. Otherwise a 2-byte little-endian offset ``D``. Bits 15:12 must be zero, and
+   ``D`` must lie between 1 and the bytes already produced in the chunk.
+6. If ``F`` is 15, match extension bytes, counted as in step 2. The match
+   length is ``F + 4`` plus the extensions.
+7. The match: each output byte is the byte ``D`` positions before it. Where
+   ``D`` is less than the match length the copy repeats bytes that the match
+   itself has just produced.
+8. If the output has now reached ``out_len``, the chunk ends.
+
+When a chunk ends, exactly ``cmd_len`` command bytes and ``lit_len`` literal
+bytes must have been used. A chunk is malformed if any of these occurs:
+
+- a match field that is not zero on the token that ends the chunk;
+- an offset of zero, an offset above the bytes already produced, or an offset
+  with bits 15:12 set;
+- a literal run or a match that passes ``out_len``;
+- a literal run that needs more literal bytes than ``lit_len``;
+- a token that needs more command bytes than ``cmd_len``;
+- command or literal bytes left over when the output reaches ``out_len``.
+
+Padding bytes are never read as stream bytes and their value is not checked.
+
+Delta literals
+~~~~~~~~~~~~~~
+
+In revision ``delta`` a chunk with the delta flag set outputs each literal
+byte as the modulo-256 sum of the coded byte and the output byte ``d``
+positions before it, where ``d`` is the offset of the chunk's last match so
+far. Before the first match of a chunk the added byte is zero. A literal run
+that follows a match of offset ``d`` below 8 runs at ``d`` bytes a cycle, so
+every added byte comes from an earlier cycle.
+
+Jobs
+~~~~
+
+A job has a source address (8-byte aligned, bits 2:0 are ignored), a source
+length in bytes, a destination address (any byte) and flags. The output
+stream is the concatenation of the job's chunk outputs in source order,
+written from the destination address. A source length of zero completes at
+once with no AXI traffic. A source that ends inside a header or inside a
+chunk's padded streams stops the job.
+
+Units
+-----
+
+=================  =========================================================
+Module             Function
+=================  =========================================================
+``lacewing``       top: reset synchronizers, units, scan ports
+``lzd_apb_regs``   APB slave and the ``pclk`` half of the register crossing
+``lzd_regfile``    ``aclk`` half of the crossing, registers, descriptor queue,
+                   job control and stop sequence, interrupt
+``lzd_input``      AXI read master, header parser, chunk assignment, per
+                   engine stream pointers and staging buffers
+``lzd_engine``     one copy engine with its literal and command FIFOs
+``lzd_window``     twelve bank ports, twelve banks and two return channels
+``lzd_bank_port``  request registers, arbiter and read registers of one bank
+``lzd_placement``  chunk queue, prefix sum, drain, realigner, AXI write master
+=================  =========================================================
+
+Submodules may be split further, one module per file. Wrappers:
+``lzd_sram_sp256x64`` (``fakeram_256x64``), ``lzd_sram_2p128x64``
+(``fakeregfile_128x64``), ``lzd_sram_2p64x64`` (``fakeregfile_64x64``),
+``lzd_clock_gate`` (``ICGx1``, test enable ``scan_en``), ``lzd_sync``
+(two-flop synchronizer) and ``lzd_reset_sync`` (asynchronous assertion,
+three-flop release, forced inactive by ``scan_mode``).
+
+Every unit takes ``clk``, a synchronous active-high ``rst`` from the reset
+synchronizer, and ``clear``, a one-cycle pulse from the job control that
+returns all job state to its reset value (engines, FIFO pointers, credits,
+bank ports, chunk queue, drain and realigner). Data registers need no reset.
+The engine count is the top-level parameter ``ENGINES`` (4 to 6); engine
+indices are 3 bits wide.
+
+Window map
+~~~~~~~~~~
+
+The window holds 3072 words of 8 bytes. Engine ``e`` owns slot ``e``, words
+``512e`` to ``512e + 511``, which holds one chunk. Byte ``p`` of a chunk lies in
+chunk word ``j = p div 8``, byte lane ``p mod 8``. Window word ``g = 512e + j``
+lives in bank ``g mod 12`` at row ``g div 12``. Bank ``b`` sits in column
+``b mod 4`` of the floorplan. Columns 0 and 1 form return channel 0 and
+columns 2 and 3 channel 1, so the channel of bank ``b`` is ``(b mod 4) div 2``.
+Drain lane ``i`` serves column ``i``, the banks ``i``, ``i+4`` and ``i+8``.
+
+Engine to window
+~~~~~~~~~~~~~~~~
+
+Each engine drives one write request bus and one read request bus from its
+own registers. Each bank port decodes the bank number and loads its request
+register for that engine. An engine holds one request entry at each bank for
+writes and one for reads. It sends a request to a bank only while its entry
+there is free, sets the entry busy when it sends, and frees it when that
+bank's grant bit for it is seen.
+
+==================  ======  ====================================================
+Signal              Width   Meaning
+==================  ======  ====================================================
+``wr_valid``        1       write request this cycle
+``wr_bank``         4       bank 0 to 11
+``wr_row``          8       row in the bank
+``wr_data``         64      whole word (banks have no write mask)
+``rd_valid``        1       copy read request this cycle
+``rd_bank``         4       bank
+``rd_row``          8       row
+``rd_tag``          3       engine's tag for the reorder buffer
+``wr_grant``        12      from the banks: one-cycle pulse, write granted
+``rd_grant``        12      from the banks: one-cycle pulse, read granted
+``ret_valid``       2       return from channel 0 and channel 1
+``ret_tag``         2 x 3   tag of each return
+``ret_data``        2 x 64  data of each return
+==================  ======  ====================================================
+
+Grants are registered beside the bank, so they reach the engine one cycle
+after the macro access. Returns are never stalled: an engine must accept a
+return in every cycle, so it keeps at most eight copy reads outstanding, one
+per tag.
+
+Drain to window
+~~~~~~~~~~~~~~~
+
+The drain sends up to four read requests a cycle, one on each lane. It holds
+two request entries at each bank and frees one on each grant pulse.
+
+==================  ======  ====================================================
+Signal              Width   Meaning
+==================  ======  ====================================================
+``drn_valid``       4       request on lane ``i``
+``drn_bank``        4 x 4   bank (``i``, ``i+4`` or ``i+8`` on lane ``i``)
+``drn_row``         4 x 8   row
+``drn_tag``         4 x 5   chunk word number modulo 32
+``drn_grant``       12      one-cycle pulse per granted drain read
+``drn_ret_valid``   4       return on lane ``i``
+``drn_ret_tag``     4 x 5   tag of each return
+``drn_ret_data``    4 x 64  data of each return
+==================  ======  ====================================================
+
+Bank port
+~~~~~~~~~
+
+Each bank has 13 requesters: six engine writes, six engine copy reads and the
+drain. A request register is loaded beside the bank in the cycle after the
+requester sends. In each cycle a round-robin arbiter picks one pending request
+from the registers alone and drives the macro's enable, address, write enable
+and data in that cycle. Reads compete only while a read-data register is free
+for them: the bank has two read-data registers, and a read is granted only
+while fewer than two reads are either inside the macro or held in a register.
+The macro's output is valid in the cycle after the access and is captured
+unconditionally into the reserved register at the end of that cycle, so a
+write in that cycle can't disturb it. Each read-data register holds the data,
+the requester and the tag until its channel selects it.
+
+Each channel selects, in every cycle and for each engine, one held read for
+that engine from its six banks into the engine's return register, and one
+for each of its two drain lanes. Registers are selected oldest first within
+a bank. A bank's register frees in the cycle that it is selected.
+
+Uncontended copy read, counted from the cycle in which the engine's request
+register holds the request:
+
+=====  ========================================================
+Cycle  Stage
+=====  ========================================================
+0      engine request register
+1      bank request register, arbitration, macro access
+2      macro output, captured in a bank read-data register
+3      channel selection, captured in the engine's return register
+4      return wires, captured in the engine's reorder buffer
+5      aligner
+=====  ========================================================
+
+Window ordering rules
+~~~~~~~~~~~~~~~~~~~~~
+
+- An engine never sends a copy read of chunk word ``w`` until the write of
+  word ``w`` has been sent, and never to a bank while its own write to that
+  bank is pending. A read is therefore granted after the write of the same
+  word.
+- An engine reports a chunk finished only after every write of that chunk has
+  been granted.
+- An engine starts to decode a new chunk only after its previous chunk has
+  finished and the drain has started on it. It writes word ``j`` of the new
+  chunk only after the drain has retired word ``j`` of the previous chunk, or
+  when ``j`` lies beyond the previous chunk's last word, or once the drain has
+  ended the previous chunk.
+
+The placement unit publishes ``drain_slot`` (3 bits), ``drain_active``,
+``drain_ptr`` (10 bits, chunk words retired in order) and one-cycle pulses
+``drain_start[e]`` and ``drain_end[e]`` for each engine. Retired means that
+the word has returned, so its read was granted.
+
+Input unit
+~~~~~~~~~~
+
+The input unit reads 64-byte aligned blocks (``arlen`` 1, ``arsize`` 5, INCR,
+``arid`` 0), up to 64 outstanding. Each read has a destination, recorded in
+issue order: the header parser, or one stream of one engine with the first
+and last valid word of the block. Data returns in order.
+
+- Headers are read ahead. The next header's address follows from each parsed
+  header, and its read goes ahead of data reads. Up to two parsed headers wait
+  for an engine.
+- A parsed chunk goes to the lowest engine that can take it: the engine has
+  room in its two-entry chunk queue and no chunk of its own is still being
+  fetched. The chunk's engine and output length are pushed into the placement
+  unit's chunk queue at the same time.
+- Data reads go round-robin over the engines that are fetching. Each engine
+  alternates between its two streams. A read is issued only after FIFO space
+  for all its valid words has been reserved, so a chunk's two streams never
+  wait on each other.
+- Each engine has a two-beat staging buffer that writes one word a cycle into
+  the FIFO. ``rd_axi_rready`` falls only while the staging buffer of the next
+  beat's engine is full.
+- An R beat with an error response is discarded and stops the job.
+
+Engine interface to the input unit:
+
+==================  ======  ====================================================
+Signal              Width   Meaning
+==================  ======  ====================================================
+``chunk_valid``     1       new chunk for this engine (pulse)
+``chunk_out_len``   13      header fields
+``chunk_lit_len``   13
+``chunk_cmd_len``   13
+``chunk_delta``     1
+``chunk_ready``     1       engine output: room for a chunk next cycle
+``fifo_valid``      1       one FIFO word this cycle
+``fifo_cmd``        1       0 literal FIFO, 1 command FIFO
+``fifo_data``       64      the word
+``lit_pop``         1       engine output: one literal FIFO word freed
+``cmd_pop``         1       engine output: one command FIFO word freed
+==================  ======  ====================================================
+
+The FIFOs hold 128 literal and 64 command words. The input unit keeps the
+credits. An engine reads exactly ``pad8(lit_len) / 8`` literal words and
+``pad8(cmd_len) / 8`` command words for each chunk, so chunks follow each
+other in the FIFOs with no marker. The next chunk of an engine is fetched
+while the current one is still decoding.
+
+Copy engine
+~~~~~~~~~~~
+
+The engine decodes one token a cycle from a command byte buffer and executes
+literal runs and matches at up to 8 output bytes a cycle, across word
+boundaries. It keeps the last 64 bytes it produced as the bypass. A match of
+offset 64 or less takes its bytes from the bypass. Output byte ``i`` of a
+cycle selects bypass byte ``d - 1 - (i mod d)`` counted back from the newest
+byte, a select that is fixed for the whole match and set at copy setup; this
+select and the bypass shift are the engine's tightest loop. A longer offset
+reads the window one word a cycle and the aligner joins consecutive words.
+Words are written whole, once, when complete or at the end of the chunk.
+
+Other engine outputs: ``chunk_done`` (one-cycle pulse, chunk finished) and
+``error`` (malformed chunk, held until ``clear``).
+
+Placement unit
+~~~~~~~~~~~~~~
+
+The chunk queue holds 16 entries of engine and output length in stream order.
+A running sum gives each chunk its byte offset in the output. The drain reads
+the head chunk once its engine has reported it finished, four words a cycle,
+and retires words in order through a 32-entry reorder buffer. The realigner
+packs the chunks back to back at the destination alignment into 32-byte
+beats. Write bursts are INCR, 32-byte beats, at most 16 beats, never across a
+4 KiB boundary, ``awid`` 0. A burst is issued once all of its beats are known
+to hold job bytes, from the lengths in the chunk queue, or once the input
+unit has parsed the whole source. Only the first and last beats of a job
+carry partial strobes. The job completes when the B response of its last
+burst has returned.
+
+Stop sequence
+~~~~~~~~~~~~~
+
+A job stops on an R or B error response, a malformed header or chunk, or a
+source that ends inside a chunk. The cause is recorded and the interrupt
+status set. Then: no further AR or AW is issued, every R beat still owed is
+accepted and discarded, every W beat still owed is sent with zero strobes,
+and every B is collected. The job control then pulses ``clear`` and only then
+starts the next descriptor. ``clear`` is also pulsed after every job that
+completes.
+
+Budgets
+-------
+
+The main clock period is 1000 ps at SS (0.63 V, 100 C) with 30 ps of setup
+uncertainty and 5% derating on cells and nets.
+
+==============================================  ===========================
+Path                                            Budget
+==============================================  ===========================
+bank request register, arbiter, macro pins      915 ps (1000 - 30 - 55
+                                                derated macro setup)
+macro read to bank read-data register           240 ps derated clock to
+                                                output, then about 60 ps
+engine to any bank, any bank to any engine      one cycle, register to
+                                                register, about 220 um
+AXI port to or from its boundary register       1000 - 400 - 30 = 570 ps
+``irq`` register to pin                         1000 - 550 - 30 = 420 ps
+==============================================  ===========================
+
+Throughput: 4 bytes a cycle per engine sustained (24 with six engines),
+against 8 peak per engine, 32 on each AXI port, 32 for the drain and 12 bank
+accesses a cycle.
