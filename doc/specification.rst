@@ -75,6 +75,13 @@ bytes must have been used. A chunk is malformed if any of these occurs:
 - command or literal bytes left over when the output reaches ``out_len``.
 
 Padding bytes are never read as stream bytes and their value is not checked.
+Because a match has at least 4 bytes and a chunk at most 4096, no valid chunk
+uses an offset above 4092.
+
+The header is checked before its chunk's extent. A source that ends inside a
+header stops the job as a short source. A malformed header is reported as
+malformed even where its chunk would also pass the source end. A valid header
+whose padded streams pass the source end stops the job as a short source.
 
 Delta literals
 ~~~~~~~~~~~~~~
