@@ -203,8 +203,11 @@ Bank port
 
 Each bank has 13 requesters: six engine writes, six engine copy reads and the
 drain. A request register is loaded beside the bank in the cycle after the
-requester sends. In each cycle a round-robin arbiter picks one pending request
-from the registers alone and drives the macro's enable, address, write enable
+requester sends. In each cycle the arbiter picks one pending request
+from the registers alone. Writes and reads (engine copy reads and the drain)
+each have their own round-robin pointer, and the two groups take turns while
+both have requests, so the lowest-numbered reader cannot win every freed
+read-data register. The winner drives the macro's enable, address, write enable
 and data in that cycle. Reads compete only while a read-data register is free
 for them: the bank has two read-data registers, and a read is granted only
 while fewer than two reads are either inside the macro or held in a register.
