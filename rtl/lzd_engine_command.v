@@ -105,8 +105,16 @@ module lzd_engine_command (
     // bytes that exist are counted and released.
     wire       load = ~item_valid | item_take;
     wire       fire = enable & load & emit;
-    wire [1:0] used = (remain < {11'd0, count}) ? remain[1:0] : count;
+    wire [1:0] used = ((remain[12:2] == 11'd0) & (remain[1:0] < count)) ? remain[1:0] : count;
     wire [1:0] step = fire ? used : 2'd0;
+
+    // Both counters are stepped by 1 to 3 in parallel with the field select
+    wire [12:0] index_one = index + 13'd1;
+    wire [12:0] index_two = index + 13'd2;
+    wire [12:0] index_three = index + 13'd3;
+    wire [12:0] remain_one = remain - 13'd1;
+    wire [12:0] remain_two = remain - 13'd2;
+    wire [12:0] remain_three = remain - 13'd3;
 
     assign release_word = ({1'b0, index[2:0]} + {2'd0, step}) >= 4'd8;
 
@@ -127,8 +135,22 @@ module lzd_engine_command (
         end else begin
             if (fire)
                 state <= state_next;
-            index <= index + {11'd0, step};
-            remain <= remain - {11'd0, step};
+            case (step)
+                2'd1: begin
+                    index <= index_one;
+                    remain <= remain_one;
+                end
+                2'd2: begin
+                    index <= index_two;
+                    remain <= remain_two;
+                end
+                2'd3: begin
+                    index <= index_three;
+                    remain <= remain_three;
+                end
+                default: begin
+                end
+            endcase
             avail <= avail + {1'b0, capture, 3'b000} - {3'd0, step};
             if (load)
                 item_valid <= fire;

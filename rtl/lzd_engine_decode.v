@@ -46,6 +46,12 @@ module lzd_engine_decode (
     wire [13:0] match_next = {1'b0, match_sum[12:0]} + {6'd0, item_byte};
     wire [4:0]  field_plus = {1'b0, match_field} + 5'd4;
 
+    // Remainders are formed for every token shape in parallel, so the
+    // decode conditions only pick one of them.
+    wire [12:0] left_token = left - {9'd0, token_literals} - {8'd0, token_plus};
+    wire [12:0] left_offset = left - literal_sum[12:0] - {8'd0, field_plus};
+    wire [12:0] left_match = left - literal_sum[12:0] - match_sum[12:0];
+
     assign item_take = go & item_valid & (state != MATCH_DONE) & (state != FINISHED);
     assign done = state == FINISHED;
 
@@ -57,8 +63,7 @@ module lzd_engine_decode (
     reg [12:0] emit_used;
     reg        emit_bad;
     reg [2:0]  state_next;
-    reg [12:0] less_literals;           // both are subtracted from left
-    reg [12:0] less_match;
+    reg [1:0]  left_pick;               // which remainder becomes left
 
     always @(*) begin
         emit = 1'b0;
@@ -68,8 +73,7 @@ module lzd_engine_decode (
         emit_used = item_start;
         emit_bad = 1'b0;
         state_next = state;
-        less_literals = 13'd0;
-        less_match = 13'd0;
+        left_pick = 2'd0;
         case (state)
             TOKEN: begin
                 if (left == 13'd0) begin
@@ -99,8 +103,7 @@ module lzd_engine_decode (
                     emit = 1'b1;
                     emit_literals = {10'd0, token_literals};
                     emit_match = {9'd0, token_plus};
-                    less_literals = {9'd0, token_literals};
-                    less_match = {8'd0, token_plus};
+                    left_pick = 2'd1;
                 end
             end
             LITERAL_EXT: begin
@@ -129,8 +132,7 @@ module lzd_engine_decode (
                     emit = 1'b1;
                     emit_literals = literal_sum;
                     emit_match = {9'd0, field_plus};
-                    less_literals = literal_sum[12:0];
-                    less_match = {8'd0, field_plus};
+                    left_pick = 2'd2;
                     state_next = TOKEN;
                 end
             end
@@ -147,8 +149,7 @@ module lzd_engine_decode (
                 emit = 1'b1;
                 emit_literals = literal_sum;
                 emit_match = match_sum;
-                less_literals = literal_sum[12:0];
-                less_match = match_sum[12:0];
+                left_pick = 2'd3;
                 state_next = TOKEN;
             end
             default: begin
@@ -172,7 +173,12 @@ module lzd_engine_decode (
             record_valid <= step & emit;
             if (step) begin
                 state <= state_next;
-                left <= left - less_literals - less_match;
+                case (left_pick)
+                    2'd1: left <= left_token;
+                    2'd2: left <= left_offset;
+                    2'd3: left <= left_match;
+                    default: left <= left;
+                endcase
             end
         end
     end

@@ -17,11 +17,14 @@ module lzd_engine_literal (
     reg [4:0] index;                    // ring byte of view lane 0
     reg [5:0] avail;                    // ring bytes from index on
 
-    wire [3:0] step = advance ? take : 4'd0;
-    wire [4:0] index_next = index + {1'b0, step};
-    wire [5:0] avail_left = avail - {2'd0, step};
+    // Sums are formed before the late advance signal picks one of them
+    wire [4:0] index_taken = index + {1'b0, take};
+    wire [5:0] avail_taken = avail - {2'd0, take};
+    wire       crossing = ({1'b0, index[2:0]} + take) >= 4'd8;
+    wire [4:0] index_next = advance ? index_taken : index;
+    wire [5:0] avail_left = advance ? avail_taken : avail;
 
-    assign release_word = ({1'b0, index[2:0]} + step) >= 4'd8;
+    assign release_word = advance & crossing;
 
     // The view is taken from the ring as it stands, so a word captured in
     // this cycle is counted from the next cycle on.

@@ -103,7 +103,9 @@ module lzd_engine_plan (
     // LANE SELECTS
     // For an offset d under 8, output lane i repeats the byte d back from
     // its position, which is a literal lane of the same cycle or one of the
-    // seven newest bypass bytes. Code bit 3 picks the literal lane.
+    // seven newest bypass bytes. Code bit 3 picks the literal lane. The
+    // codes come straight from registers, because in a cycle of eight
+    // literals they are not used.
     function [3:0] near_code;
         input [2:0] distance;
         input [2:0] first;
@@ -126,7 +128,7 @@ module lzd_engine_plan (
 
     always @(*) begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            near_next[4*lane +: 4] = near_code(source_distance[2:0], take[2:0], lane[2:0]);
+            near_next[4*lane +: 4] = near_code(source_distance[2:0], literal_left[2:0], lane[2:0]);
             literal_next[lane] = lane < take;
         end
     end

@@ -28,8 +28,8 @@ module lzd_engine_reader (
     input      [5:0]   ret_tag,
     input      [127:0] ret_data,
     input              consume,
-    output             view_valid,
-    output     [63:0]  view
+    output reg         view_valid,
+    output reg [63:0]  view
 );
 
     // SOURCE QUEUE
@@ -202,10 +202,11 @@ module lzd_engine_reader (
                              (~high_need | slot_valid[high_tag]);
     wire [9:0] align_next_word = align_word + 10'd1;
     wire       frame_last = at_last | ((align_next_word == {1'b0, align_last}) & (align_end_lane < align_rotate));
-    wire       free_low = consume & low_need;
-    wire       free_high = consume & frame_last & high_need;
+    wire       produce = frame_ready & ~halt & (~view_valid | consume);
+    wire       free_low = produce & low_need;
+    wire       free_high = produce & frame_last & high_need;
     wire [1:0] freed = {1'b0, free_low} + {1'b0, free_high};
-    wire       align_load = (~align_active | (consume & frame_last)) & (align_count != {(DEPTH_BITS+1){1'b0}});
+    wire       align_load = (~align_active | (produce & frame_last)) & (align_count != {(DEPTH_BITS+1){1'b0}});
 
     wire [127:0] frame_pair = {slot_data[high_tag], slot_data[low_tag]};
     wire [63:0]  frame_shifted = frame_pair[{1'b0, align_rotate, 3'b000} +: 64];
@@ -214,12 +215,17 @@ module lzd_engine_reader (
         if (rst | clear | start) begin
             align_active <= 1'b0;
             align_tag <= 3'd0;
+            view_valid <= 1'b0;
         end else begin
             if (align_load)
                 align_active <= 1'b1;
-            else if (consume & frame_last)
+            else if (produce & frame_last)
                 align_active <= 1'b0;
             align_tag <= align_tag + {1'b0, freed};
+            if (produce)
+                view_valid <= 1'b1;
+            else if (consume)
+                view_valid <= 1'b0;
         end
     end
 
@@ -230,16 +236,17 @@ module lzd_engine_reader (
             align_rotate <= queue_rotate[align_head];
             align_skip <= queue_skip[align_head];
             align_end_lane <= queue_end_lane[align_head];
-        end else if (consume) begin
+        end else if (produce) begin
             align_word <= align_next_word;
             align_skip <= 1'b0;
         end
     end
 
-    // The execute stage takes the aligned frame in the cycle it is formed,
-    // which saves a cycle on every window copy.
-    assign view_valid = frame_ready;
-    assign view = frame_shifted;
+    // ALIGNED FRAME
+    always @(posedge data_clk) begin
+        if (produce)
+            view <= frame_shifted;
+    end
 
     // TAGS AND QUEUE POINTERS
     reg [7:0] issue_mask;
