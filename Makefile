@@ -1,0 +1,107 @@
+include flow/config.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+B := $(BUILD_DIR)
+LOGS := $(B)/logs
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS := yosys
+
+RTL := $(wildcard rtl/*.v)
+SDC := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/common.tcl
+
+# Settings that each stage reads. Their values, not the date or text of
+# flow/config.mk, go into the stage's signature, so that a new core size
+# reruns the floorplan but not synthesis. A new setting must be listed here.
+synth_SETTINGS := ENGINES DONT_USE_CELLS SYNTH_PERIOD_PS
+floorplan_SETTINGS := TAP_CELL_NAME CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO BANK_CHANNEL FIFO_CHANNEL MOUTH_DEPTH
+pdn_SETTINGS := STRAP_PITCH MESH_PITCH
+place_SETTINGS := PLACE_DENSITY TIMING_DRIVEN DONT_USE_CELLS
+grt_SETTINGS := MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
+
+.PHONY: all synth floorplan pdn place grt early check-floorplan ci signoff clean FORCE
+all: grt
+
+synth: $(B)/synth.v
+floorplan: $(B)/floorplan.odb
+pdn: $(B)/pdn.odb
+place: $(B)/place.odb $(B)/reports/place_layout.png
+grt: $(B)/grt.odb $(B)/reports/grt_layout.png
+
+# CONTENT SIGNATURES
+# A stage reruns when the hash of its inputs changes. Each signature file is
+# rewritten only when its content differs, so its date moves only then, and
+# dates of unchanged inputs count for nothing.
+define signature
+	@mkdir -p $(@D)
+	@{ $(foreach name,$($(basename $(@F))_SETTINGS),echo '$(name)=$($(name))';) sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+$(B)/synth.sig: FORCE
+	$(call signature,design.json $(RTL) flow/synth.tcl flow/cells/*.v)
+
+$(B)/floorplan.sig: $(B)/synth.sig FORCE
+	$(call signature,$< $(FLOW_COMMON) flow/floorplan.tcl $(SDC))
+
+$(B)/pdn.sig: $(B)/floorplan.sig FORCE
+	$(call signature,$< $(FLOW_COMMON) flow/pdn.tcl)
+
+$(B)/place.sig: $(B)/pdn.sig FORCE
+	$(call signature,$< $(FLOW_COMMON) flow/timing.tcl flow/place.tcl flow/image.tcl $(SDC))
+
+$(B)/grt.sig: $(B)/place.sig FORCE
+	$(call signature,$< $(FLOW_COMMON) flow/timing.tcl flow/grt.tcl flow/image.tcl $(SDC))
+
+# STAGES
+# An SDC name that matches nothing is only a warning in OpenROAD, so the log
+# is searched for it.
+define openroad_stage
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log > /dev/null
+	@if grep -E "not found|matched no" $(LOGS)/$(1).log; then \
+		echo "$(1): a constraint matches nothing"; rm -f $(B)/$(1).odb; exit 1; fi
+endef
+
+$(B)/synth.v: $(B)/synth.sig
+	@mkdir -p $(LOGS)
+	$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1
+
+$(B)/floorplan.odb: $(B)/floorplan.sig | $(B)/synth.v
+	$(call openroad_stage,floorplan)
+
+$(B)/pdn.odb: $(B)/pdn.sig | $(B)/floorplan.odb
+	$(call openroad_stage,pdn)
+
+$(B)/place.odb: $(B)/place.sig | $(B)/pdn.odb
+	$(call openroad_stage,place)
+
+$(B)/grt.odb: $(B)/grt.sig | $(B)/place.odb
+	$(call openroad_stage,grt)
+
+# PICTURES
+$(B)/reports/%_layout.png: $(B)/%.sig | $(B)/%.odb
+	STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
+		> $(LOGS)/$*_image.log 2>&1
+
+# CHECKS
+early: $(B)/place.odb
+	signoff run signoff/lacewing.toml -j $(THREADS) --early $(B)/place.odb --out build/signoff-early
+
+check-floorplan: $(B)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+ci:
+	.ci/run
+
+signoff:
+	signoff run signoff/lacewing.toml -j $(THREADS)
+
+clean:
+	rm -rf $(B) build/signoff-early
+
+# PROTOCOL MODELS
+include model/model.mk

@@ -1,0 +1,39 @@
+# CLOCKS
+create_clock -name aclk -period 1000 [get_ports aclk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# TEST CONTROLS
+# Functional mode: scan shift is off, and the resets and clock gates are not
+# forced for test.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the reset synchronizers are not bypassed.
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] lacewing_common.sdc]
+source /opt/signoff/sdc.tcl
+
+# AXI PORTS
+set aclk_outside [at_mean_arrival aclk]
+foreach prefix {rd_axi_* wr_axi_*} {
+    set inputs [get_ports -filter "direction == input" $prefix]
+    set outputs [get_ports -filter "direction == output" $prefix]
+    set_input_delay {*}$aclk_outside -max 400 $inputs
+    set_input_delay {*}$aclk_outside -min 0 $inputs
+    set_output_delay {*}$aclk_outside -max 400 $outputs
+    set_output_delay {*}$aclk_outside -min 0 $outputs
+}
+
+# INTERRUPT
+set_output_delay {*}$aclk_outside -max 550 [get_ports irq]
+set_output_delay {*}$aclk_outside -min 0 [get_ports irq]
+
+# APB PORTS
+set pclk_outside [at_mean_arrival pclk]
+set apb_inputs [get_ports -filter "direction == input" apb_*]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$pclk_outside -max 5000 $apb_inputs
+set_input_delay {*}$pclk_outside -min 0 $apb_inputs
+set_output_delay {*}$pclk_outside -max 5000 $apb_outputs
+set_output_delay {*}$pclk_outside -min 0 $apb_outputs

@@ -1,0 +1,105 @@
+# BACK END SETTINGS
+# Margins are in ps, like the constraints.
+export CTS_BUFFER      := BUFx12f_ASAP7_75t_L
+export SETUP_MARGIN    ?= 10
+export HOLD_MARGIN     ?= 15
+export TNS_END_PERCENT ?= 100
+export ROUTE_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+export ROUTE_REPAIR    ?= 1
+export FILL_CELLS      := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# The ECO reads extracted parasitics of final.odb: the flow's own, or
+# signoff's parasitics/CORNER.spef. The hand-off views and the GDS come from
+# final, or from eco once an ECO has been run.
+export ECO_SPEF_SLOW   ?= $(B)/final.spef
+export ECO_SPEF_FAST   ?= $(B)/final.spef
+export HANDOFF         ?= final
+export VIEW_CORNERS    := SS TT FF
+
+cts_SETTINGS := CTS_BUFFER SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT
+route_SETTINGS := ROUTE_LAYER_ADJUSTMENT ROUTE_REPAIR SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT
+final_SETTINGS := FILL_CELLS
+eco_SETTINGS := ECO_SPEF_SLOW ECO_SPEF_FAST SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT FILL_CELLS
+gds_SETTINGS := HANDOFF
+views_SETTINGS := HANDOFF VIEW_CORNERS
+
+BACKEND_TCL := flow/scenes.tcl flow/timing.tcl
+VIEWS := $(B)/views
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lacewing_$(corner).lib $(VIEWS)/lacewing_$(corner).spef) \
+	$(VIEWS)/lacewing.lef $(VIEWS)/lacewing.v $(VIEWS)/lacewing_func.sdc $(VIEWS)/lacewing_shift.sdc
+
+.PHONY: cts route finish gds views eco final-image
+cts: $(B)/cts.odb
+route: $(B)/route.odb
+finish: $(B)/final.odb
+gds: $(B)/$(HANDOFF).gds
+views: $(VIEW_FILES)
+eco: $(B)/eco.odb
+final-image: $(B)/reports/final_layout.png
+
+# BACK END SIGNATURES
+$(B)/cts.sig: $(B)/place.sig FORCE
+	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/cts.tcl $(SDC))
+
+$(B)/route.sig: $(B)/cts.sig FORCE
+	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/route.tcl $(SDC))
+
+$(B)/final.sig: $(B)/route.sig FORCE
+	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/finish.tcl $(SDC))
+
+# The parasitics count by content, so they must exist before the signature.
+$(B)/eco.sig: $(B)/final.sig FORCE | $(B)/final.odb
+	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/eco.tcl $(SDC) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
+
+$(B)/gds.sig: $(B)/$(HANDOFF).sig FORCE
+	$(call signature,$< flow/gds.py)
+
+$(B)/views.sig: $(B)/$(HANDOFF).sig FORCE
+	$(call signature,$< flow/views.tcl $(SDC))
+
+# BACK END STAGES
+define backend_stage
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log > /dev/null
+	@if grep -E "not found|matched no" $(LOGS)/$(1).log; then \
+		echo "$(1): a constraint matches nothing"; rm -f $@; exit 1; fi
+endef
+
+$(B)/cts.odb: $(B)/cts.sig | $(B)/place.odb
+	$(call backend_stage,cts)
+
+$(B)/route.odb: $(B)/route.sig | $(B)/cts.odb
+	$(call backend_stage,route)
+
+$(B)/final.odb: $(B)/final.sig | $(B)/route.odb
+	$(call backend_stage,finish)
+
+$(B)/final.def $(B)/final.spef: $(B)/final.odb ;
+
+$(B)/eco.odb: $(B)/eco.sig | $(B)/final.odb
+	$(call backend_stage,eco)
+
+$(B)/eco.def $(B)/eco.spef: $(B)/eco.odb ;
+
+$(B)/reports/final_layout.png: $(B)/final.odb
+	$(call layout_image,final)
+
+# HAND-OFF
+$(B)/$(HANDOFF).gds: $(B)/gds.sig | $(B)/$(HANDOFF).def
+	@mkdir -p $(LOGS)
+	klayout -zz -rd in_def=$(B)/$(HANDOFF).def -rd out_gds=$@.partial -r flow/gds.py \
+		2>&1 | tee $(LOGS)/gds.log > /dev/null
+	mv $@.partial $@
+
+# Each corner's views come from a session of their own; the slow one also
+# writes the abstract, the netlist and the constraints of each mode.
+$(VIEWS)/lacewing_%.lib: $(B)/views.sig | $(B)/$(HANDOFF).odb
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log > /dev/null
+	@if grep -E "not found|matched no" $(LOGS)/views_$*.log; then \
+		echo "views $*: a constraint matches nothing"; rm -f $@; exit 1; fi
+
+$(VIEWS)/lacewing_%.spef: $(VIEWS)/lacewing_%.lib ;
+
+$(VIEWS)/lacewing.lef $(VIEWS)/lacewing.v $(VIEWS)/lacewing_func.sdc $(VIEWS)/lacewing_shift.sdc: \
+	$(VIEWS)/lacewing_SS.lib ;

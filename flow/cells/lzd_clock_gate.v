@@ -1,0 +1,16 @@
+// Clock gate for synthesis, built on the kit's integrated clock gating cell.
+module lzd_clock_gate (
+    input  clk,
+    input  enable,
+    input  test_enable,
+    output gated_clk
+);
+
+    ICGx1_ASAP7_75t_L icg (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule

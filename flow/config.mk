@@ -1,0 +1,43 @@
+# DESIGN
+export DESIGN      := lacewing
+export ENGINES     ?= 4
+export BUILD_DIR   ?= build/lacewing
+export THREADS     ?= 8
+
+# PLATFORM
+export FLOW_HOME    ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export SITE         := asap7sc7p5t
+
+# SYNTHESIS
+# DFFHQx4 has no scan twin, so flip-flops map to DFFHQN.
+export SYNTH_PERIOD_PS := 1000
+export DONT_USE_CELLS  := DFFHQx4_ASAP7_75t_L *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+export TIE_HIGH        := TIEHIx1_ASAP7_75t_L H
+export TIE_LOW         := TIELOx1_ASAP7_75t_L L
+export BUFFER_CELL     := BUFx2_ASAP7_75t_L A Y
+
+# FLOORPLAN
+export CORE_WIDTH      ?= 362.88
+export CORE_HEIGHT     ?= 226.8
+export CORE_MARGIN     := 1.08
+export MACRO_HALO      := 2.0
+export BANK_CHANNEL    := 20.0
+export FIFO_CHANNEL    := 18.5
+export MOUTH_DEPTH     := 4.0
+export TAP_CELL_NAME   := TAPCELL_ASAP7_75t_L
+export MACRO_ROWS_HALO_X := $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y := $(MACRO_HALO)
+
+# POWER GRID
+export STRAP_PITCH     := 5.4
+export MESH_PITCH      := 21.6
+
+# PLACEMENT
+export PLACE_DENSITY   ?= 0.58
+export TIMING_DRIVEN   ?= 1
+
+# ROUTING
+export MIN_ROUTING_LAYER     := M2
+export MIN_CLK_ROUTING_LAYER := M4
+export MAX_ROUTING_LAYER     := M7

@@ -1,0 +1,193 @@
+source flow/common.tcl
+source flow/scenes.tcl
+source flow/timing.tcl
+read_fast_libraries
+read_db $build/place.odb
+define_flow_scenes {func shift}
+set_parasitics
+set_flow_dont_use
+read_mode_sdc func
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# and above, and M5 (19 ohm/um) stands for it.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS
+# The tree builder puts the SRAMs on a tree of their own, which clocks them
+# well ahead of the registers. Their clock pins leave the net for the build
+# and join the register tree afterwards.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "is_memory" *] -filter "is_clock==1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend macro_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins held out of the tree"
+
+# TREE
+set buffer $::env(CTS_BUFFER)
+clock_tree_synthesis -root_buf $buffer -buf_list $buffer \
+    -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# Nets of the tree below root that drive anything other than a buffer,
+# reached through buffers only, so that none lies behind a clock gate.
+proc clock_leaves {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set ends 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                # A dummy load of the tree drives no net.
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } else {
+                incr ends
+            }
+        }
+        if {$ends} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# The leaf whose wiring passes nearest, judged by its driver and sink pins.
+proc nearest_leaf {leaves iterm} {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance inf
+    foreach net $leaves {
+        foreach pin [$net getITerms] {
+            lassign [$pin getAvgXY] found pin_x pin_y
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$found && $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    return [list $best $best_distance]
+}
+
+# MACROS ON THE REGISTER TREE
+# Each macro gets a leaf of its own: a copy of the nearest leaf buffer, fed
+# from that buffer's input and placed beside it. The macro is then clocked
+# at the depth of its neighbouring registers, and neither a leaf nor its
+# parent carries the wire to a 25 fF pin. Both clock pins of a FIFO share it.
+set leaves_of {}
+set net_of_macro {}
+set hookups {}
+foreach entry $macro_clock_pins {
+    lassign $entry iterm root
+    set macro [[$iterm getInst] getName]
+    if {![dict exists $net_of_macro $macro]} {
+        set root_name [$root getName]
+        if {![dict exists $leaves_of $root_name]} {
+            dict set leaves_of $root_name [clock_leaves $root]
+        }
+        lassign [nearest_leaf [dict get $leaves_of $root_name] $iterm] leaf distance
+        if {$leaf eq "" || [$leaf getFirstOutput] eq "NULL"} {
+            error "no leaf buffer of $root_name near $macro"
+        }
+        set leaf_buffer [[$leaf getFirstOutput] getInst]
+        set index [dict size $net_of_macro]
+        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$index]
+        set net [odb::dbNet_create $block clknet_macro_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        lassign [$leaf_buffer getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set net_of_macro $macro $net
+        lappend hookups [format "%-56s %-32s %-36s %6.1f um" $macro [$buffer getName] \
+            [$leaf_buffer getName] [ord::dbu_to_microns $distance]]
+    }
+    $iterm connect [dict get $net_of_macro $macro]
+}
+report_to cts_macro_clocks.txt {
+    puts [join $hookups "\n"]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# TEST CONTROL NETS
+# scan_en and scan_mode are constant in both modes, and repair_design leaves
+# constant nets unbuffered, so the functional case analysis is lifted for the
+# electrical repair. The constraints read below set it again.
+sta::set_cmd_scene func_slow
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets now count from the registers' mean clock arrival, so the
+# constraints are read again, and the shift mode joins for hold repair.
+set ::clock_tree_built 1
+read_mode_sdc func
+read_mode_sdc shift
+
+report_to cts_tree.txt {
+    foreach scene {func_slow func_fast} {
+        puts "SCENE $scene"
+        report_clock_skew -scene $scene -digits 1
+        report_clock_latency -scenes $scene -digits 1
+    }
+    puts ""
+    report_scene_slacks
+}
+
+# TIMING REPAIR
+# Setup and hold are repaired over every scene, functional and shift, at the
+# slow and the fast corner. The hold margin covers the step from estimated to
+# extracted wires.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+
+# DETAILED PLACEMENT
+detailed_placement
+report_to cts_check.txt {
+    check_placement -verbose
+}
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+set hold_buffers 0
+set clock_buffers 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match hold* $name]} {
+        incr hold_buffers
+    } elseif {[string match clkbuf* $name]} {
+        incr clock_buffers
+    }
+}
+report_to cts_summary.txt {
+    puts "instances: [llength [$block getInsts]]"
+    puts "clock buffers: $clock_buffers"
+    puts "hold buffers: $hold_buffers"
+    report_design_area
+    puts ""
+    report_scene_slacks
+    puts ""
+    foreach scene {func_slow func_fast} {
+        puts "SCENE $scene"
+        report_clock_skew -scene $scene -digits 1
+    }
+    puts ""
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_stage_timing cts
+report_supply_pins cts
+
+write_stage cts

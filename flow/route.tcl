@@ -1,0 +1,92 @@
+source flow/common.tcl
+source flow/scenes.tcl
+source flow/timing.tcl
+read_fast_libraries
+read_db $build/cts.odb
+define_flow_scenes {func shift}
+set_parasitics
+set_flow_dont_use
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_mode_sdc func
+read_mode_sdc shift
+
+# GLOBAL ROUTE
+# Lower layers keep more of their tracks free than the platform's flat 0.25,
+# because M2 and M3 carry the pin access that detailed routing spends most
+# of its time on.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+report_to route_global.txt {
+    global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
+}
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_to route_before_repair.txt {
+    report_scene_slacks
+}
+if {$::env(ROUTE_REPAIR)} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
+report_to route_global_timing.txt {
+    report_scene_slacks
+    puts ""
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# ANTENNAS
+# The technology LEF states no antenna rules, so this normally finds nothing.
+# The library has no diode, so any repair uses jumpers.
+repair_antennas -jumper_only -iterations 3
+report_to route_check.txt {
+    check_placement -verbose
+}
+
+# DETAILED ROUTE
+set route_args [list -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
+    -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+
+set rounds 0
+while {[check_antennas -report_file $build/reports/route_antennas.txt] && $rounds < 3} {
+    repair_antennas -jumper_only
+    detailed_route {*}$route_args
+    incr rounds
+}
+
+# REPORTS
+set markers 0
+set channel [open $build/reports/route_drc.rpt]
+foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $channel
+set antennas [check_antennas]
+report_to route_summary.txt {
+    puts "router markers: $markers"
+    puts "antenna violations: $antennas"
+    puts "antenna repair rounds after routing: $rounds"
+    report_wire_length -summary -detailed_route
+    report_design_area
+}
+report_supply_pins route
+if {![design_is_routed]} {
+    error "nets are left unrouted: see reports/route_drc.rpt"
+}
+
+write_stage route

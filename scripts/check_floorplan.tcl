@@ -1,0 +1,307 @@
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD_DIR)/place.odb"}]
+read_db $database
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set halo $::env(MACRO_HALO)
+set failures 0
+set open 0
+
+# Misses listed in signoff/pending are reported as open and do not fail.
+set pending {}
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(check_floorplan\.\S+)} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $channel
+}
+
+proc verdict {key passed text} {
+    if {$passed} {
+        puts "PASS $key: $text"
+    } elseif {"check_floorplan.$key" in $::pending} {
+        puts "OPEN $key: $text (listed in signoff/pending)"
+        incr ::open
+    } else {
+        puts "FAIL $key: $text"
+        incr ::failures
+    }
+}
+
+proc um {value} {
+    return [expr {$value / $::dbu}]
+}
+
+proc box_um {box} {
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+set core [box_um [$block getCoreArea]]
+lassign $core core_left core_bottom core_right core_top
+set die [box_um [$block getDieArea]]
+lassign $die die_left die_bottom die_right die_top
+
+set macros {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+
+# UTILIZATION
+# Standard cells with buffers, clock tree and taps, over the core less the
+# macros, held to 52 percent within 4 points for the base. Before scan
+# insertion each plain flip-flop is counted at the size of its scan twin, the
+# only growth that follows from the netlist alone; the clock tree is not.
+set macro_area 0.0
+foreach inst $macros {
+    lassign [box_um [$inst getBBox]] left bottom right top
+    set macro_area [expr {$macro_area + ($right - $left) * ($top - $bottom)}]
+}
+set db [ord::get_db]
+set scan_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set scan_area [expr {[um [$scan_master getWidth]] * [um [$scan_master getHeight]]}]
+set plain_flops 0
+set swap_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match DFFHQN* [$master getName]]} {
+        incr plain_flops
+        set swap_area [expr {$swap_area + $scan_area - [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set free_area [expr {$core_area - $macro_area}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+set projected [expr {100.0 * ($cell_area + $swap_area) / $free_area}]
+verdict utilization [expr {abs($projected - 52.0) <= 4.0}] \
+    [format "%.1f%% now, %.1f%% with %d flip-flops as scan flip-flops (cells %.0f um2, core %.0f um2, macros %.0f um2)" \
+        $utilization $projected $plain_flops $cell_area $core_area $macro_area]
+
+# OUTLINE
+set ratio [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
+verdict outline [expr {abs($ratio - 1.6) <= 0.05}] \
+    [format "%.2f x %.2f um, ratio %.3f with the long edge south" \
+        [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $ratio]
+
+# MACROS
+# Inside the core, unrotated, and flush with each core edge or at least 14 um
+# from it, so that no row beside a macro is too short for taps.
+set bad {}
+foreach inst $macros {
+    lassign [box_um [$inst getBBox]] left bottom right top
+    if {$left < $core_left - 1e-3 || $bottom < $core_bottom - 1e-3 ||
+        $right > $core_right + 1e-3 || $top > $core_top + 1e-3} {
+        lappend bad "[$inst getName] outside the core"
+        continue
+    }
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+        lappend bad "[$inst getName] rotated [$inst getOrient]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend bad "[$inst getName] not fixed"
+    }
+    foreach gap [list [expr {$left - $core_left}] [expr {$core_right - $right}] \
+            [expr {$bottom - $core_bottom}] [expr {$core_top - $top}]] {
+        if {$gap >= 0.27 && $gap < 14.0} {
+            lappend bad [format "%s %.2f um from a core edge" [$inst getName] $gap]
+        }
+    }
+}
+verdict macro_edges [expr {[llength $bad] == 0}] \
+    "[llength $macros] macros[expr {[llength $bad] ? ": [join [lrange $bad 0 5] {; }]" : ""}]"
+
+# Pin edges: every macro has its pins on the left edge, so R0 and MX face
+# west and MY and R180 face east. The pin edge must look across open rows of
+# at least 14 um, never onto a core edge or another macro.
+proc clearance {inst side} {
+    lassign [box_um [$inst getBBox]] left bottom right top
+    set edge [expr {$side eq "west" ? $left : $right}]
+    set room [expr {$side eq "west" ? $edge - $::core_left : $::core_right - $edge}]
+    foreach other $::macros {
+        if {$other eq $inst} {
+            continue
+        }
+        lassign [box_um [$other getBBox]] other_left other_bottom other_right other_top
+        if {$other_top <= $bottom + 1e-3 || $other_bottom >= $top - 1e-3} {
+            continue
+        }
+        if {$side eq "west" && $other_right <= $edge + 1e-3} {
+            set room [expr {min($room, $edge - $other_right)}]
+        }
+        if {$side eq "east" && $other_left >= $edge - 1e-3} {
+            set room [expr {min($room, $other_left - $edge)}]
+        }
+    }
+    return $room
+}
+
+set bad {}
+foreach inst $macros {
+    set side [expr {[$inst getOrient] in {R0 MX} ? "west" : "east"}]
+    set room [clearance $inst $side]
+    if {$room < 14.0} {
+        lappend bad [format "%s pins face %.2f um to the %s" [$inst getName] $room $side]
+    }
+}
+verdict macro_pins [expr {[llength $bad] == 0}] \
+    "pin edges face open rows[expr {[llength $bad] ? ": [join [lrange $bad 0 5] {; }]" : ""}]"
+
+# KEEP-OUTS
+# No row may reach into a macro's halo, no row beside a macro may be shorter
+# than 14 um, and every channel between two macros has a soft blockage at a
+# mouth.
+set bad {}
+foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] left bottom right top
+    if {$right - $left < 14.0} {
+        lappend bad [format "row %s only %.2f um long" [$row getName] [expr {$right - $left}]]
+    }
+    foreach inst $macros {
+        lassign [box_um [$inst getBBox]] macro_left macro_bottom macro_right macro_top
+        if {$left < $macro_right + $halo - 1e-3 && $right > $macro_left - $halo + 1e-3 &&
+            $bottom < $macro_top + $halo - 1e-3 && $top > $macro_bottom - $halo + 1e-3} {
+            lappend bad "row [$row getName] inside the halo of [$inst getName]"
+            break
+        }
+    }
+}
+verdict halos [expr {[llength $bad] == 0}] \
+    "[llength [$block getRows]] rows[expr {[llength $bad] ? ": [join [lrange $bad 0 5] {; }]" : ""}]"
+
+set soft {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        lappend soft [box_um [$blockage getBBox]]
+    }
+}
+set channels 0
+set bad {}
+foreach west $macros {
+    lassign [box_um [$west getBBox]] west_left west_bottom west_right west_top
+    foreach east $macros {
+        lassign [box_um [$east getBBox]] east_left east_bottom east_right east_top
+        set width [expr {$east_left - $west_right}]
+        set bottom [expr {max($west_bottom, $east_bottom)}]
+        set top [expr {min($west_top, $east_top)}]
+        if {$width < 1.0 || $width > 30.0 || $top - $bottom < 10.0} {
+            continue
+        }
+        incr channels
+        set covered 0
+        foreach box $soft {
+            lassign $box left low right high
+            if {$left < $east_left && $right > $west_right &&
+                (abs($low - $top) < 1e-3 || abs($high - $bottom) < 1e-3)} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            lappend bad [format "channel %.1f um wide at x %.1f, y %.1f to %.1f" $width $west_right $bottom $top]
+        }
+    }
+}
+verdict channel_mouths [expr {$channels > 0 && [llength $bad] == 0}] \
+    "$channels channels, [llength $soft] soft blockages[expr {[llength $bad] ? ": [join [lrange $bad 0 5] {; }]" : ""}]"
+
+# PIN SIDES
+set middle [expr {($die_left + $die_right) / 2}]
+set bad {}
+set top_signal_layer $::env(MAX_ROUTING_LAYER)
+set signal_levels [string map {M ""} $top_signal_layer]
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins [$term getBPins]
+    if {![llength $pins] || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+        lappend bad "$name not placed"
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    lassign [box_um $box] left bottom right top
+    set layer [[$box getTechLayer] getName]
+    set side [expr {$left <= $die_left + 1e-3 ? "west" : ($bottom <= $die_bottom + 1e-3 ? "south" : "other")}]
+    if {[string match rd_axi_* $name]} {
+        set wanted [expr {$side eq "south" && $right <= $middle}]
+    } elseif {[string match wr_axi_* $name]} {
+        set wanted [expr {$side eq "south" && $left >= $middle}]
+    } else {
+        set wanted [expr {$side eq "west"}]
+    }
+    if {!$wanted} {
+        lappend bad [format "%s on the %s edge at %.1f, %.1f" $name $side $left $bottom]
+    }
+    if {[string map {M ""} $layer] > $signal_levels} {
+        lappend bad "$name on $layer"
+    }
+}
+verdict pin_sides [expr {[llength $bad] == 0}] \
+    "[llength [$block getBTerms]] ports[expr {[llength $bad] ? ": [join [lrange $bad 0 5] {; }]" : ""}]"
+
+# ROUTING LAYERS
+# Signals end at M7 in the flow's settings and in any wiring already made;
+# the supply pins are on M9.
+set bad {}
+if {$top_signal_layer ne "M7"} {
+    lappend bad "flow settings route signals up to $top_signal_layer"
+}
+set wired 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach term [$net getBTerms] {
+            foreach pin [$term getBPins] {
+                foreach box [$pin getBoxes] {
+                    if {[[$box getTechLayer] getName] ne "M9"} {
+                        lappend bad "supply pin [$term getName] on [[$box getTechLayer] getName]"
+                    }
+                }
+            }
+        }
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    incr wired
+    foreach shape [$wire getShapes] {
+        set layer [[$shape getTechLayer] getName]
+        if {[regexp {^M(\d+)$} $layer -> level] && $level > $signal_levels} {
+            lappend bad "[$net getName] wired on $layer"
+            break
+        }
+    }
+}
+verdict routing_layers [expr {[llength $bad] == 0}] \
+    "signals on M1 to $top_signal_layer, $wired nets wired[expr {[llength $bad] ? ": [join [lrange $bad 0 5] {; }]" : ""}]"
+
+# SCAN
+# Sixteen scan port pairs, and once the chains are stitched, one scan
+# flip-flop chain on each: fifteen on aclk and one on pclk.
+set scan_in [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in*}]]
+set scan_out [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_out*}]]
+verdict scan_ports [expr {$scan_in == 16 && $scan_out == 16}] "$scan_in scan inputs, $scan_out scan outputs"
+set scan_flops 0
+set chained 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr scan_flops
+        set input [$inst findITerm SI]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            incr chained
+        }
+    }
+}
+verdict scan_chains [expr {$scan_flops > 0 && $chained == $scan_flops}] \
+    "$scan_flops scan flip-flops, $chained on a chain"
+
+puts "check_floorplan: $failures failed, $open open, on $database"
+exit [expr {$failures ? 1 : 0}]
