@@ -83,9 +83,12 @@ $(B)/grt.odb: $(B)/grt.sig | $(B)/place.odb
 	$(call openroad_stage,grt)
 
 # PICTURES
+define layout_image
+	STAGE=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(LOGS)/$(1)_image.log 2>&1
+endef
+
 $(B)/reports/%_layout.png: $(B)/%.sig | $(B)/%.odb
-	STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
-		> $(LOGS)/$*_image.log 2>&1
+	$(call layout_image,$*)
 
 # CHECKS
 early: $(B)/place.odb
@@ -103,5 +106,9 @@ signoff:
 clean:
 	rm -rf $(B) build/signoff-early
 
+# BACK END
+-include flow/backend.mk
+
 # PROTOCOL MODELS
+include model/model.mk
 include model/model.mk

@@ -18,12 +18,12 @@ export TIE_LOW         := TIELOx1_ASAP7_75t_L L
 export BUFFER_CELL     := BUFx2_ASAP7_75t_L A Y
 
 # FLOORPLAN
-export CORE_WIDTH      ?= 362.88
-export CORE_HEIGHT     ?= 226.8
+export CORE_WIDTH      ?= 313.2
+export CORE_HEIGHT     ?= 195.48
 export CORE_MARGIN     := 1.08
 export MACRO_HALO      := 2.0
 export BANK_CHANNEL    := 20.0
-export FIFO_CHANNEL    := 18.5
+export FIFO_CHANNEL    := 20.0
 export MOUTH_DEPTH     := 4.0
 export TAP_CELL_NAME   := TAPCELL_ASAP7_75t_L
 export MACRO_ROWS_HALO_X := $(MACRO_HALO)
@@ -34,7 +34,7 @@ export STRAP_PITCH     := 5.4
 export MESH_PITCH      := 21.6
 
 # PLACEMENT
-export PLACE_DENSITY   ?= 0.58
+export PLACE_DENSITY   ?= 0.60
 export TIMING_DRIVEN   ?= 1
 
 # ROUTING

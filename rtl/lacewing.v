@@ -1,6 +1,6 @@
 // Lacewing-LZD streaming LZ decompression block.
 module lacewing #(
-    parameter ENGINES = 6,
+    parameter ENGINES = 4,
     parameter DELTA = 0
 ) (
     input          aclk,

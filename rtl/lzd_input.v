@@ -448,16 +448,27 @@ module lzd_input #(
     // The lowest engine that has queue room and no chunk still being fetched
     // takes the oldest parsed header. Assignments are at least two cycles
     // apart so that both registered ready inputs have seen the last one.
+    // Eligibility is registered to keep the stream pointers off the load
+    // enables. It lags a cycle, which the two-cycle spacing already covers,
+    // and an engine stays fetching for at least two cycles after its load.
+    reg [E-1:0] eligible;
     reg [E-1:0] assign_pick;
     reg [2:0]   assign_engine;
     reg         assign_found;
+
+    always @(posedge clk) begin
+        if (rst | clear)
+            eligible <= {E{1'b0}};
+        else
+            eligible <= chunk_ready & ~engine_fetching & ~assign_valid & ~engine_load;
+    end
 
     always @(*) begin
         assign_pick = {E{1'b0}};
         assign_engine = 3'd0;
         assign_found = 1'b0;
         for (i = E - 1; i >= 0; i = i - 1) begin
-            if (chunk_ready[i] & ~engine_fetching[i] & ~assign_valid[i]) begin
+            if (eligible[i]) begin
                 assign_pick = {E{1'b0}};
                 assign_pick[i] = 1'b1;
                 assign_engine = i[2:0];

@@ -67,14 +67,16 @@ module lzd_input_staging (
 
     // FIFO WORD REGISTER
     always @(posedge clk) begin
-        if (rst | clear)
+        if (rst | clear) begin
             out_valid <= 1'b0;
-        else
+            out_cmd <= 1'b0;
+        end else begin
             out_valid <= send;
+            out_cmd <= send & slot_cmd[read_slot];
+        end
     end
 
     always @(posedge clk) begin
-        out_cmd <= slot_cmd[read_slot];
         out_data <= send_beat[64*send_word +: 64];
     end
 

@@ -29,6 +29,7 @@ module lzd_input_stream (
     reg  [7:0]  lit_credit;             // 0 to 128 words
     reg  [6:0]  cmd_credit;             // 0 to 64 words
     reg         prefer_cmd;
+    reg  [2:0]  spacing;                // cycles until the next read may be offered
 
     reg         next_valid;
     reg         next_cmd;
@@ -43,8 +44,13 @@ module lzd_input_stream (
     wire [3:0] lit_count = lit_short ? lit_remain[3:0] : lit_room;
     wire [3:0] cmd_count = cmd_short ? cmd_remain[3:0] : cmd_room;
 
-    wire lit_ok = (lit_remain != 10'd0) & (lit_credit >= {4'd0, lit_count});
-    wire cmd_ok = (cmd_remain != 10'd0) & (cmd_credit >= {3'd0, cmd_count});
+    // The staging buffer passes a word a cycle into the FIFO, so reads are
+    // spaced by the words of the last one. Closer reads would not fill the
+    // FIFO sooner and would only hold up other engines and the next header in
+    // the R stream.
+    wire read_room = spacing <= 3'd1;
+    wire lit_ok = (lit_remain != 10'd0) & (lit_credit >= {4'd0, lit_count}) & read_room;
+    wire cmd_ok = (cmd_remain != 10'd0) & (cmd_credit >= {3'd0, cmd_count}) & read_room;
 
     wire       pick_cmd = prefer_cmd ? cmd_ok : ~lit_ok;
     wire [3:0] pick_count = pick_cmd ? cmd_count : lit_count;
@@ -105,6 +111,18 @@ module lzd_input_stream (
                 cmd_first <= 3'd0;
             end
         end
+    end
+
+    // READ SPACING
+    wire [2:0] spacing_start = next_count[2:0] - 3'd1;   // 1 to 8 words give 0 to 7
+
+    always @(posedge clk) begin
+        if (rst | clear)
+            spacing <= 3'd0;
+        else if (grant)
+            spacing <= spacing_start;
+        else if (spacing != 3'd0)
+            spacing <= spacing - 3'd1;
     end
 
     // FIFO CREDITS

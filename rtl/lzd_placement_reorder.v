@@ -74,7 +74,7 @@ module lzd_placement_reorder #(
 
     // ROWS IN USE
     // A row is held from the cycle its group is requested until that group
-    // retires. The retiring row is offered again in the same cycle.
+    // retires.
     reg [7:0] row_busy;
 
     always @(posedge clk) begin
@@ -84,7 +84,7 @@ module lzd_placement_reorder #(
             row_busy <= (row_busy & ~retire_mask) | (row_allocate ? (8'd1 << allocate_row) : 8'd0);
     end
 
-    assign row_free = ~row_busy | retire_mask;
+    assign row_free = ~row_busy;
 
     // REORDER BUFFER
     // Slot {row, lane} holds chunk word 4*row + lane modulo 32, so a return's

@@ -47,19 +47,21 @@ module lzd_placement_write (
     // KNOWN BEATS
     // available counts the job's beats that lie below the bytes pushed so far
     // and are not yet in a burst. The partial last beat joins once src_done
-    // is seen in a cycle without a push.
+    // is seen in a cycle without a push. Pushed beats and the last beat are
+    // added a cycle late, and known rises with the last beat.
     reg [6:0]  page_beat;           // next burst, beat within its 4 KiB page
     reg [27:0] page;
-    reg [27:0] page_next;           // page plus one, ready for a crossing
+    reg [27:0] page_next;           // page plus one
     reg [4:0]  fill;                // destination alignment plus bytes pushed, modulo 32
     reg        any_chunk;
+    reg        closing;
     reg        known;
+    reg        tail_beat;
     reg [15:0] available;
 
     wire [13:0] fill_sum = {9'd0, fill} + {1'b0, push_length};
-    wire [8:0]  push_beats = push ? fill_sum[13:5] : 9'd0;
-    wire        known_now = src_done && !push && !known;
-    wire        tail_beat = known_now && any_chunk && fill != 5'd0;
+    reg  [8:0]  push_beats;         // beats completed by last cycle's push
+    wire        known_now = src_done && !push && !closing;
 
     // BURST CHOICE
     reg  [2:0] fifo_count;
@@ -82,6 +84,7 @@ module lzd_placement_write (
     reg       choice_some;
     reg       choice_known;
     reg       choice_pressure;
+    reg       choice_cross;         // the burst ends its 4 KiB page
     reg       commit_q;
 
     // A short burst goes out only at the end of the job, or when a beat is
@@ -91,10 +94,13 @@ module lzd_placement_write (
                   (choice_full || choice_known || choice_pressure);
 
     wire [3:0]  burst_length = choice_beats[3:0] - 4'd1;
-    wire [15:0] increase = {7'd0, push_beats} + {15'd0, tail_beat};
-    wire [15:0] keep_sum = available + increase;
-    wire [15:0] burst_sum = keep_sum - {11'd0, choice_beats};
-    wire [7:0]  page_sum = {1'b0, page_beat} + {3'd0, choice_beats};
+    // Pushed beats and the last beat never arrive in the same cycle
+    wire [8:0]  increase = push_beats | {8'd0, tail_beat};
+    wire [15:0] net_change = {7'd0, increase} - {11'd0, choice_beats};
+    wire [15:0] keep_sum = available + {7'd0, increase};
+    wire [15:0] burst_sum = available + net_change;
+    wire [6:0]  page_sum = page_beat + {2'd0, choice_beats};
+    wire        room_cross = ({1'b0, page_beat} + {3'd0, burst_beats}) > 8'd127;
 
     always @(posedge clk) begin
         if (rst | clear | job_start) begin
@@ -103,7 +109,9 @@ module lzd_placement_write (
             choice_known <= 1'b0;
             choice_pressure <= 1'b0;
             commit_q <= 1'b0;
+            push_beats <= 9'd0;
         end else begin
+            push_beats <= push ? fill_sum[13:5] : 9'd0;
             choice_full <= available_full;
             choice_some <= available != 16'd0;
             choice_known <= known;
@@ -114,16 +122,21 @@ module lzd_placement_write (
 
     always @(posedge clk) begin
         choice_beats <= burst_beats;
+        choice_cross <= room_cross;
     end
 
     always @(posedge clk) begin
         if (rst | clear | job_start) begin
             any_chunk <= 1'b0;
+            closing <= 1'b0;
             known <= 1'b0;
+            tail_beat <= 1'b0;
             available <= 16'd0;
         end else begin
             any_chunk <= any_chunk | push;
-            known <= known | known_now;
+            closing <= closing | known_now;
+            known <= closing;
+            tail_beat <= known_now && any_chunk && fill != 5'd0;
             available <= commit ? burst_sum : keep_sum;
         end
     end
@@ -132,19 +145,22 @@ module lzd_placement_write (
         if (job_start) begin
             page_beat <= job_dst_addr[11:5];
             page <= job_dst_addr[39:12];
-            page_next <= job_dst_addr[39:12] + 28'd1;
             fill <= job_dst_addr[4:0];
         end else begin
             if (commit) begin
-                page_beat <= page_sum[6:0];
-                if (page_sum[7]) begin
+                page_beat <= page_sum;
+                if (choice_cross)
                     page <= page_next;
-                    page_next <= page_next + 28'd1;
-                end
             end
             if (push)
                 fill <= fill_sum[4:0];
         end
+    end
+
+    // A page is crossed at most once in 16 cycles, so page_next is always
+    // up to date two cycles after a crossing.
+    always @(posedge clk) begin
+        page_next <= page + 28'd1;
     end
 
     // AW REGISTER AND SKID
@@ -248,30 +264,45 @@ module lzd_placement_write (
 
     assign space = credit != 3'd0;
 
-    // W REGISTER
-    // During a stop every owed beat is sent with zero strobes and the FIFO
-    // is left alone. The wready input only selects between precomputed
-    // next states.
+    // W REGISTER AND SKID
+    // A beat is pushed toward the port while the skid register is empty, so
+    // every counter works from registers alone and wready only steers the W
+    // and skid registers. During a stop every owed beat goes out with zero
+    // strobes, a beat already waiting in the skid register included, and the
+    // FIFO is left alone.
     reg         w_valid;
     reg [255:0] w_data;
     reg [31:0]  w_strb;
     reg         w_last;
+    reg         w_skid_valid;
+    reg [255:0] w_skid_data;
+    reg [31:0]  w_skid_strb;
+    reg         w_skid_last;
 
     wire [4:0] head_first = fifo_first[fifo_read];
     wire [5:0] head_end = fifo_end[fifo_read];
     wire       has_beat = write_credit != 8'd0 && (stop || fifo_count != 3'd0);
-    wire       load = wready ? has_beat : (has_beat & ~w_valid);
-    wire       take = load & ~stop;
+    wire       push_beat = has_beat & ~w_skid_valid;
+    wire       take = push_beat & ~stop;
 
     wire [31:0] from_first = 32'hffff_ffff << head_first;
     wire [32:0] below_end = (33'd1 << head_end) - 33'd1;
     wire [31:0] head_strobe = stop ? 32'd0 : (from_first & below_end[31:0]);
+    wire [31:0] skid_strobe = stop ? 32'd0 : w_skid_strb;
 
     always @(posedge clk) begin
-        if (load) begin
-            w_data <= fifo_data[fifo_read];
-            w_strb <= head_strobe;
-            w_last <= last_beat;
+        if (push_beat) begin
+            w_skid_data <= fifo_data[fifo_read];
+            w_skid_strb <= head_strobe;
+            w_skid_last <= last_beat;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (wready ? (w_skid_valid | push_beat) : (~w_valid & push_beat)) begin
+            w_data <= (wready & w_skid_valid) ? w_skid_data : fifo_data[fifo_read];
+            w_strb <= (wready & w_skid_valid) ? skid_strobe : head_strobe;
+            w_last <= (wready & w_skid_valid) ? w_skid_last : last_beat;
         end
     end
 
@@ -282,6 +313,7 @@ module lzd_placement_write (
     always @(posedge clk) begin
         if (rst | clear) begin
             w_valid <= 1'b0;
+            w_skid_valid <= 1'b0;
             write_credit <= 8'd0;
             beat_count <= 4'd0;
             burst_write <= 3'd0;
@@ -291,11 +323,12 @@ module lzd_placement_write (
             fifo_count <= 3'd0;
             credit <= FIFO_DEPTH;
         end else begin
-            w_valid <= wready ? has_beat : (w_valid | has_beat);
-            write_credit <= load ? credit_add - 8'd1 : credit_add;
-            beat_count <= load ? (last_beat ? 4'd0 : beat_count + 4'd1) : beat_count;
+            w_valid <= wready ? (w_skid_valid | push_beat) : (w_valid | push_beat);
+            w_skid_valid <= wready ? 1'b0 : (w_skid_valid | (push_beat & w_valid));
+            write_credit <= push_beat ? credit_add - 8'd1 : credit_add;
+            beat_count <= push_beat ? (last_beat ? 4'd0 : beat_count + 4'd1) : beat_count;
             burst_write <= burst_write + {2'd0, enter_q};
-            burst_read <= burst_read + {2'd0, load & last_beat};
+            burst_read <= burst_read + {2'd0, push_beat & last_beat};
             fifo_write <= fifo_write + {1'b0, beat_valid};
             fifo_read <= fifo_read + {1'b0, take};
             fifo_count <= take ? count_add - 3'd1 : count_add;
@@ -338,7 +371,7 @@ module lzd_placement_write (
             b_seen <= bvalid & ready_q;
             b_error_q <= b_seen && b_code != 2'd0;
             owed_responses <= owed_responses + {3'd0, enter_q} - {3'd0, b_seen};
-            idle_q <= write_credit == 8'd0 && !w_valid && !aw_valid && !skid_valid && !enter_q && owed_responses == 4'd0 && !b_seen;
+            idle_q <= write_credit == 8'd0 && !w_valid && !w_skid_valid && !aw_valid && !skid_valid && !enter_q && owed_responses == 4'd0 && !b_seen;
         end
     end
 
@@ -349,6 +382,6 @@ module lzd_placement_write (
     // Response IDs are not checked
     wire unused_bid = &{1'b0, bid, below_end[32]};
 
-    assign finished = known && available == 16'd0 && write_credit == 8'd0 && !w_valid && !aw_valid && !skid_valid && !enter_q && owed_responses == 4'd0 && !b_seen;
+    assign finished = known && available == 16'd0 && write_credit == 8'd0 && !w_valid && !w_skid_valid && !aw_valid && !skid_valid && !enter_q && owed_responses == 4'd0 && !b_seen;
 
 endmodule
