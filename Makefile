@@ -111,4 +111,3 @@ clean:
 
 # PROTOCOL MODELS
 include model/model.mk
-include model/model.mk

@@ -141,8 +141,9 @@ if {$west_engines > 1 && $literal_gap < $row_gap} {
 }
 
 # CHANNEL MOUTHS
-# Soft blockages keep global placement from packing the entrances of the
-# macro channels, where the routes into the channel converge.
+# Soft blockages over the open ends of the macro channels keep global
+# placement from packing them, since the routes into each channel converge
+# there.
 proc soft_blockage {left bottom right top} {
     set blockage [odb::dbBlockage_create $::block \
         [expr {round($left * $::dbu)}] [expr {round($bottom * $::dbu)}] \
@@ -170,10 +171,10 @@ foreach side {west east} {
         set bottom [expr {max([slot_y $slot $slots 33.6], [slot_y $slot $slots 28.0])}]
         set top [expr {min([slot_y $slot $slots 33.6] + 33.6, [slot_y $slot $slots 28.0] + 28.0)}]
         if {$top < $core_top - 0.5} {
-            soft_blockage $left $top $right [expr {$top + $depth}]
+            soft_blockage $left [expr {$top - $depth}] $right $top
         }
         if {$bottom > $core_bottom + 0.5} {
-            soft_blockage $left [expr {$bottom - $depth}] $right $bottom
+            soft_blockage $left $bottom $right [expr {$bottom + $depth}]
         }
     }
 }

@@ -181,8 +181,9 @@ foreach blockage [$block getBlockages] {
         lappend soft [box_um [$blockage getBBox]]
     }
 }
-set channels 0
-set bad {}
+# Facing pairs of macros form channels; pairs stacked on one another join
+# into one channel. A soft blockage must cover one of its ends from inside.
+set pairs {}
 foreach west $macros {
     lassign [box_um [$west getBBox]] west_left west_bottom west_right west_top
     foreach east $macros {
@@ -190,21 +191,44 @@ foreach west $macros {
         set width [expr {$east_left - $west_right}]
         set bottom [expr {max($west_bottom, $east_bottom)}]
         set top [expr {min($west_top, $east_top)}]
-        if {$width < 1.0 || $width > 30.0 || $top - $bottom < 10.0} {
-            continue
+        if {$width >= 1.0 && $width <= 30.0 && $top - $bottom >= 10.0} {
+            lappend pairs [list $west_right $east_left $bottom $top]
         }
-        incr channels
-        set covered 0
-        foreach box $soft {
-            lassign $box left low right high
-            if {$left < $east_left && $right > $west_right &&
-                (abs($low - $top) < 1e-3 || abs($high - $bottom) < 1e-3)} {
-                set covered 1
-            }
+    }
+}
+set merged {}
+foreach pair [lsort -real -index 2 [lsort -real -index 0 $pairs]] {
+    lassign $pair left right bottom top
+    set joined 0
+    for {set i 0} {$i < [llength $merged]} {incr i} {
+        lassign [lindex $merged $i] other_left other_right other_bottom other_top
+        if {abs($other_left - $left) < 1e-3 && abs($other_right - $right) < 1e-3 &&
+            $bottom <= $other_top + 0.1 && $top >= $other_bottom - 0.1} {
+            lset merged $i [list $left $right [expr {min($bottom, $other_bottom)}] [expr {max($top, $other_top)}]]
+            set joined 1
+            break
         }
-        if {!$covered} {
-            lappend bad [format "channel %.1f um wide at x %.1f, y %.1f to %.1f" $width $west_right $bottom $top]
+    }
+    if {!$joined} {
+        lappend merged $pair
+    }
+}
+set channels [llength $merged]
+set bad {}
+foreach channel $merged {
+    lassign $channel channel_left channel_right channel_bottom channel_top
+    set covered 0
+    foreach box $soft {
+        lassign $box left low right high
+        if {$left < $channel_right && $right > $channel_left &&
+            ((abs($high - $channel_top) < 1e-3 && $low > $channel_bottom) ||
+             (abs($low - $channel_bottom) < 1e-3 && $high < $channel_top))} {
+            set covered 1
         }
+    }
+    if {!$covered} {
+        lappend bad [format "channel %.1f um wide at x %.1f, y %.1f to %.1f" \
+            [expr {$channel_right - $channel_left}] $channel_left $channel_bottom $channel_top]
     }
 }
 verdict channel_mouths [expr {$channels > 0 && [llength $bad] == 0}] \
