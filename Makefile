@@ -22,7 +22,7 @@ pdn_SETTINGS := STRAP_PITCH MESH_PITCH
 place_SETTINGS := PLACE_DENSITY TIMING_DRIVEN DONT_USE_CELLS
 grt_SETTINGS := MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: all synth floorplan pdn place grt early check-floorplan ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place grt early check-floorplan ci signoff clean FORCE fourstate
 all: grt
 
 synth: $(B)/synth.v
@@ -96,6 +96,9 @@ early: $(B)/place.odb
 
 check-floorplan: $(B)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+fourstate:
+	tests/fourstate/run.sh
 
 ci:
 	.ci/run

@@ -302,8 +302,15 @@ module lzd_placement_write (
         if (wready ? (w_skid_valid | push_beat) : (~w_valid & push_beat)) begin
             w_data <= (wready & w_skid_valid) ? w_skid_data : fifo_data[fifo_read];
             w_strb <= (wready & w_skid_valid) ? skid_strobe : head_strobe;
-            w_last <= (wready & w_skid_valid) ? w_skid_last : last_beat;
         end
+    end
+
+    // WLAST is held known from reset so that no control output is unknown
+    always @(posedge clk) begin
+        if (rst)
+            w_last <= 1'b0;
+        else if (wready ? (w_skid_valid | push_beat) : (~w_valid & push_beat))
+            w_last <= (wready & w_skid_valid) ? w_skid_last : last_beat;
     end
 
     wire [7:0] credit_add = write_credit + (enter_q ? {4'd0, enter_length} + 8'd1 : 8'd0);

@@ -108,6 +108,7 @@ module lacewing_tb;
     int     bdelay_max;
     logic   hold_aw;
     longint write_error_burst;
+    int     write_error_job;
     longint write_bursts;
     longint write_responses;
     longint acked_bytes;
@@ -222,6 +223,7 @@ module lacewing_tb;
         .bdelay_max      (bdelay_max),
         .hold_aw         (hold_aw),
         .error_burst     (write_error_burst),
+        .error_job       (write_error_job),
         .aw_count        (write_bursts),
         .b_count         (write_responses),
         .acked_bytes     (acked_bytes),
@@ -289,6 +291,36 @@ module lacewing_tb;
             first_ar_cycle <= cycle;
         if (measure && wr_axi_bvalid && wr_axi_bready)
             last_b_cycle <= cycle;
+    end
+
+    // JOB ORDER
+    // Jobs never overlap, so a job's first read must find every write
+    // transaction of the job before it closed.
+    int read_job;
+
+    function automatic int source_job(input longint addr);
+        for (int j = job_total - 1; j >= 0; j--)
+            if (addr + 64 > job_source[j] && addr < job_source[j] + job_source_length[j])
+                return j;
+        return -1;
+    endfunction
+
+    initial
+        read_job = -1;
+
+    always @(posedge aclk) begin
+        if (aresetn && rd_axi_arvalid && rd_axi_arready) begin
+            int job;
+            job = source_job(longint'(rd_axi_araddr));
+            if (job >= 0 && job != read_job) begin
+                if (write_outstanding != 0)
+                    fail($sformatf("job %0d (%s): first AR with %0d write transactions of the previous job open",
+                                   job, job_name[job], write_outstanding));
+                if (job < read_job)
+                    fail($sformatf("job %0d (%s): AR after reads of the later job %0d", job, job_name[job], read_job));
+                read_job = job;
+            end
+        end
     end
 
     // FAILURE
@@ -377,7 +409,10 @@ module lacewing_tb;
         src_lo_known = 0;
     endtask
 
-    task automatic pulse_resets(input bit aclk_domain, input bit pclk_domain, input real length_ns);
+    // With both resets a positive skew releases presetn that much later,
+    // a negative one aresetn.
+    task automatic pulse_resets(input bit aclk_domain, input bit pclk_domain, input real length_ns,
+                                input real skew_ns = 0.0);
         if (aclk_domain) begin
             aresetn = 0;
             aclk_reset_entered();
@@ -385,6 +420,13 @@ module lacewing_tb;
         if (pclk_domain)
             presetn = 0;
         #(length_ns);
+        if (aclk_domain && pclk_domain && skew_ns > 0.0) begin
+            aresetn = 1;
+            #(skew_ns);
+        end else if (aclk_domain && pclk_domain && skew_ns < 0.0) begin
+            presetn = 1;
+            #(-skew_ns);
+        end
         if (aclk_domain)
             aresetn = 1;
         if (pclk_domain)
@@ -400,6 +442,7 @@ module lacewing_tb;
                            input int cause, input bit header_fault, input int kind, output int job);
         longint source;
         longint dest;
+        longint reserve;
         if (job_total >= MAX_JOBS)
             fail("job table full");
         job = job_total;
@@ -418,7 +461,10 @@ module lacewing_tb;
             dest = align_up(dest, 4096) - 32 * longint'($urandom_range(3)) - ((job * 7) % 32);
         if (dest < dest_next + 32)
             dest = dest + 4096;
-        dest_next = dest + length;
+        // A job that stops may have bursts issued for the chunk that failed,
+        // which then carry zero strobes, so it keeps room for two chunks.
+        reserve = (kind == COMPLETE) ? length : length + 8192;
+        dest_next = dest + reserve;
         if (dest_next > DEST_BASE + DEST_BYTES - 64)
             fail("destination memory of the bench is full");
 
@@ -430,8 +476,8 @@ module lacewing_tb;
         job_cause[job] = cause;
         job_header_fault[job] = header_fault;
         job_write[job] = -1;
-        if (length > 0)
-            write_memory.add_job(name, dest, length, kind, job_write[job]);
+        if (reserve > 0)
+            write_memory.add_job(name, dest, length, reserve, kind, job_write[job]);
     endtask
 
     function automatic bit header_fault_case(input string name);
@@ -471,10 +517,14 @@ module lacewing_tb;
     // JOB CONTROL
     task automatic wait_queue_space();
         logic [31:0] status;
+        real deadline;
+        deadline = $realtime + 200000.0;
         forever begin
             apb_read(REG_STATUS, status);
             if (status[6:4] < 4)
                 return;
+            if ($realtime > deadline)
+                fail($sformatf("descriptor queue still full after 200 us, STATUS %h", status));
         end
     endtask
 
@@ -703,9 +753,9 @@ module lacewing_tb;
 
         // write response error on the last burst of a job
         prepare_case("len4096", CAUSE_WRITE, job);
-        write_error_burst = write_responses + ((job_dest[job] % 32 + 4096 + 31) / 32 + 15) / 16 - 1;
+        write_error_job = job_write[job];
         run_stop(job, "len9", 0);
-        write_error_burst = -1;
+        write_error_job = -1;
 
         // zero length, alone and between good jobs
         prepare_case("empty", -1, job);
@@ -978,7 +1028,7 @@ module lacewing_tb;
         bit error;
         bit aborted;
         real deadline;
-        apb.transfer(0, REG_ID, 0, data, error, aborted);
+        apb.access(1, 0, REG_ID, 0, data, error, aborted);
         if (aborted)
             fail($sformatf("%s: first access after the reset did not complete", what));
         if (!error && data != id_value)
@@ -1047,7 +1097,7 @@ module lacewing_tb;
             run_batch(names, 0, 100000.0);
         end else begin
             // The aclk domain carries on: registers hold and every job completes.
-            apb.transfer(0, REG_SRC_LO, 0, data, error, aborted);
+            apb.access(1, 0, REG_SRC_LO, 0, data, error, aborted);
             if (aborted || error)
                 fail($sformatf("%s: first access after presetn failed", what));
             if (data != last_src_lo)
@@ -1125,7 +1175,9 @@ module lacewing_tb;
                     @(posedge apb_psel);
                     repeat (k) @(posedge aclk);
                     #(period_ns * real'($urandom_range(99)) / 100.0);
-                    pulse_resets(aclk_domain, pclk_domain, reset_ns);
+                    // both resets: together, then either one released up to 20 ns later
+                    pulse_resets(aclk_domain, pclk_domain, reset_ns, k % 3 == 0 ? 0.0
+                                 : real'(k % 3 == 1 ? 1 : -1) * real'($urandom_range(1, 20000)) / 1000.0);
                 end
             join
             if (aborted && !pclk_domain)
@@ -1133,7 +1185,7 @@ module lacewing_tb;
             if (aclk_domain) begin
                 check_after_aclk_reset($sformatf("%s, cycle %0d", what, k));
             end else begin
-                apb.transfer(0, REG_SRC_LO, 0, data, error, aborted);
+                apb.access(1, 0, REG_SRC_LO, 0, data, error, aborted);
                 if (aborted || error)
                     fail($sformatf("%s, cycle %0d: first access after presetn failed", what, k));
                 if (data != value && !(old_known && data == old_value))
@@ -1194,6 +1246,7 @@ module lacewing_tb;
         hold_aw = 0;
         read_error_beat = -1;
         write_error_burst = -1;
+        write_error_job = -1;
         set_fabric(20, 40, 0, 0, 2, 10);
         job_total = 0;
         expected_done = 0;

@@ -17,14 +17,28 @@ module tb_apb_master #(
 );
 
     int wait_cycles;                           // access-phase cycles of the last transfer
+    int reset_edges;
 
     initial begin
         errors = 0;
+        reset_edges = 0;
         psel = 0;
         penable = 0;
         pwrite = 0;
         paddr = 0;
         pwdata = 0;
+    end
+
+    always @(posedge pclk) begin
+        if (!presetn) begin
+            if (reset_edges >= 1 && pready) begin
+                errors++;
+                $display("ERROR %0.3f ns apb: pready high during presetn", $realtime);
+            end
+            reset_edges++;
+        end else begin
+            reset_edges = 0;
+        end
     end
 
     task automatic idle();

@@ -43,8 +43,7 @@ module tb_axi_read_memory #(
     int     reset_edges;
 
     logic        ar_waiting;
-    logic [39:0] ar_held_addr;
-    logic [7:0]  ar_held_len;
+    logic [56:0] ar_held;
 
     // LOADING
     task automatic fill_random();
@@ -136,8 +135,8 @@ module tb_axi_read_memory #(
             if (ar_waiting) begin
                 if (!arvalid)
                     report("arvalid fell before arready");
-                else if (araddr != ar_held_addr || arlen != ar_held_len)
-                    report($sformatf("AR changed while waiting: %h -> %h", ar_held_addr, araddr));
+                else if ({araddr, arlen, arsize, arburst, arid} != ar_held)
+                    report($sformatf("AR changed while waiting: %h -> %h", ar_held, {araddr, arlen, arsize, arburst, arid}));
             end
             if (arvalid && arready) begin
                 longint address;
@@ -160,8 +159,7 @@ module tb_axi_read_memory #(
                 outstanding++;
             end
             ar_waiting <= arvalid && !arready;
-            ar_held_addr <= araddr;
-            ar_held_len <= arlen;
+            ar_held <= {araddr, arlen, arsize, arburst, arid};
             arready <= (arready_gap_pct == 0) || (int'($urandom_range(99)) >= arready_gap_pct);
 
             // R CHANNEL

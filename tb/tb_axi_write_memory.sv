@@ -32,6 +32,7 @@ module tb_axi_write_memory #(
     input  int           bdelay_max,
     input  logic         hold_aw,              // keep awready low
     input  longint       error_burst,          // B response number answered with SLVERR, -1 for none
+    input  int           error_job,            // job whose last burst gets SLVERR, -1 for none
     output longint       aw_count,
     output longint       b_count,
     output longint       acked_bytes,
@@ -50,8 +51,10 @@ module tb_axi_write_memory #(
     string  job_name [0:JOBS-1];
     longint job_low [0:JOBS-1];
     longint job_length [0:JOBS-1];
+    longint job_reserve [0:JOBS-1];            // bursts may cover this much, strobes only the length
     int     job_kind [0:JOBS-1];
     longint job_written [0:JOBS-1];
+    longint job_last_beat [0:JOBS-1];
     int     job_count;
     int     last_job;
 
@@ -62,22 +65,24 @@ module tb_axi_write_memory #(
     bit     w_last_queue [$];
     longint b_due_queue [$];
     longint b_bytes_queue [$];
+    bit     b_error_queue [$];
+    bit     burst_error;
     int     burst_beat;
     longint burst_bytes;
     longint cycle;
     int     reset_edges;
 
     logic        aw_waiting;
-    logic [39:0] aw_held_addr;
-    logic [7:0]  aw_held_len;
+    logic [56:0] aw_held;
     logic        w_waiting;
     logic [255:0] w_held_data;
     logic [31:0] w_held_strb;
     logic        w_held_last;
 
     // JOB TABLE
-    task automatic add_job(input string name, input longint low, input longint length, input int kind, output int id);
-        if (job_count >= JOBS || low < BASE || low + length > BASE + BYTES) begin
+    task automatic add_job(input string name, input longint low, input longint length, input longint reserve,
+                           input int kind, output int id);
+        if (job_count >= JOBS || low < BASE || low + reserve > BASE + BYTES) begin
             report($sformatf("job %s does not fit the destination memory", name));
             id = 0;
             return;
@@ -86,8 +91,10 @@ module tb_axi_write_memory #(
         job_name[id] = name;
         job_low[id] = low;
         job_length[id] = length;
+        job_reserve[id] = reserve;
         job_kind[id] = kind;
         job_written[id] = 0;
+        job_last_beat[id] = -1;
         job_count++;
     endtask
 
@@ -123,10 +130,10 @@ module tb_axi_write_memory #(
     endfunction
 
     function automatic int find_job(input longint addr, input longint length);
-        if (last_job < job_count && addr + length > job_low[last_job] && addr < job_low[last_job] + job_length[last_job])
+        if (last_job < job_count && addr + length > job_low[last_job] && addr < job_low[last_job] + job_reserve[last_job])
             return last_job;
         for (int i = job_count - 1; i >= 0; i--)
-            if (addr + length > job_low[i] && addr < job_low[i] + job_length[i]) begin
+            if (addr + length > job_low[i] && addr < job_low[i] + job_reserve[i]) begin
                 last_job = i;
                 return i;
             end
@@ -140,8 +147,8 @@ module tb_axi_write_memory #(
     endtask
 
     // BEAT CHECK
-    task automatic check_beat(input longint addr, input logic [255:0] data, input logic [31:0] strobe, output longint count);
-        int id;
+    task automatic check_beat(input longint addr, input logic [255:0] data, input logic [31:0] strobe,
+                              output longint count, output int id);
         logic [31:0] range;
         count = 0;
         id = find_job(addr, 32);
@@ -165,6 +172,11 @@ module tb_axi_write_memory #(
                 if (strobe != 0)
                     report($sformatf("job %s: write at %h after the job was abandoned", job_name[id], addr));
         endcase
+        if (strobe != 0) begin
+            if (addr <= job_last_beat[id])
+                report($sformatf("job %s: beat at %h written after the beat at %h", job_name[id], addr, job_last_beat[id]));
+            job_last_beat[id] = addr;
+        end
         for (int k = 0; k < 32; k++) begin
             if (strobe[k] && range[k]) begin
                 longint offset;
@@ -192,6 +204,7 @@ module tb_axi_write_memory #(
         outstanding = 0;
         burst_beat = 0;
         burst_bytes = 0;
+        burst_error = 0;
         reset_edges = 0;
         aw_waiting = 0;
         w_waiting = 0;
@@ -223,6 +236,8 @@ module tb_axi_write_memory #(
             w_last_queue.delete();
             b_due_queue.delete();
             b_bytes_queue.delete();
+            b_error_queue.delete();
+            burst_error = 0;
             burst_beat = 0;
             burst_bytes = 0;
             outstanding = 0;
@@ -238,8 +253,8 @@ module tb_axi_write_memory #(
             if (aw_waiting) begin
                 if (!awvalid)
                     report("awvalid fell before awready");
-                else if (awaddr != aw_held_addr || awlen != aw_held_len)
-                    report($sformatf("AW changed while waiting: %h -> %h", aw_held_addr, awaddr));
+                else if ({awaddr, awlen, awsize, awburst, awid} != aw_held)
+                    report($sformatf("AW changed while waiting: %h -> %h", aw_held, {awaddr, awlen, awsize, awburst, awid}));
             end
             if (awvalid && awready) begin
                 longint address;
@@ -265,8 +280,7 @@ module tb_axi_write_memory #(
                 aw_count++;
             end
             aw_waiting <= awvalid && !awready;
-            aw_held_addr <= awaddr;
-            aw_held_len <= awlen;
+            aw_held <= {awaddr, awlen, awsize, awburst, awid};
             awready <= !hold_aw && ((awready_gap_pct == 0) || (int'($urandom_range(99)) >= awready_gap_pct));
 
             // W CHANNEL
@@ -291,13 +305,17 @@ module tb_axi_write_memory #(
             while (aw_addr_queue.size() > 0 && w_data_queue.size() > 0) begin
                 longint address;
                 longint count;
+                int id;
                 bit last;
                 address = aw_addr_queue[0] + 32 * burst_beat;
                 last = w_last_queue[0];
+                id = -1;
                 if (address >= BASE && address + 32 <= BASE + BYTES)
-                    check_beat(address, w_data_queue[0], w_strb_queue[0], count);
+                    check_beat(address, w_data_queue[0], w_strb_queue[0], count, id);
                 else
                     count = 0;
+                if (id >= 0 && id == error_job && count > 0 && job_written[id] == job_length[id])
+                    burst_error = 1;
                 if (last != (burst_beat == aw_len_queue[0]))
                     report($sformatf("wlast %0d on beat %0d of a %0d-beat burst at %h", last, burst_beat,
                                      aw_len_queue[0] + 1, aw_addr_queue[0]));
@@ -312,6 +330,8 @@ module tb_axi_write_memory #(
                         delay = bdelay_min + int'($urandom_range(bdelay_max - bdelay_min));
                     b_due_queue.push_back(cycle + delay);
                     b_bytes_queue.push_back(burst_bytes);
+                    b_error_queue.push_back(burst_error);
+                    burst_error = 0;
                     void'(aw_addr_queue.pop_front());
                     void'(aw_len_queue.pop_front());
                     burst_beat = 0;
@@ -327,12 +347,13 @@ module tb_axi_write_memory #(
                     acked_bytes += b_bytes_queue[0];
                 void'(b_due_queue.pop_front());
                 void'(b_bytes_queue.pop_front());
+                void'(b_error_queue.pop_front());
                 b_count++;
             end
             if (!bvalid || bready) begin
                 if (b_due_queue.size() > 0 && b_due_queue[0] <= cycle) begin
                     bvalid <= 1;
-                    bresp <= (b_count == error_burst) ? 2'b10 : 2'b00;
+                    bresp <= (b_count == error_burst || b_error_queue[0]) ? 2'b10 : 2'b00;
                 end else begin
                     bvalid <= 0;
                     bresp <= 0;
