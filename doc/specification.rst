@@ -367,3 +367,58 @@ AXI port to or from its boundary register       1000 - 400 - 30 = 570 ps
 Throughput: 4 bytes a cycle per engine sustained (24 with six engines),
 against 8 peak per engine, 32 on each AXI port, 32 for the drain and 12 bank
 accesses a cycle.
+
+Engine count
+------------
+
+The first synthesis of the whole design gave 247,382 cells at six engines and
+178,634 at four (``runs/synth_engines.rst``). Both are far above the planned
+46,000 cells, so ``ENGINES`` is set to 4, the smallest count the plan allows.
+The window keeps its twelve banks and its slots for engines 0 to 3. The
+macros are the twelve banks and eight FIFOs. Each engine then sustains 4.17
+bytes a cycle on the asset workload, because the drain and the write port,
+which the engines share, run at 17 to 19 bytes a cycle.
+
+Floorplan
+---------
+
+The outline follows from the four-engine netlist. Standard cells take
+23,110 um2 after synthesis. Swapping the 31,800 flip-flops for scan
+flip-flops adds 0.073 um2 each, about 2,300 um2, and taps add about 200 um2.
+At 51% of the core less the macros (10,487 um2) this needs about 60,700 um2
+of core, which at 1.6:1 gives 313.2 x 195.48 um (5,800 sites by 724 rows),
+with a 1.08 um margin to the die. The clock tree and timing repair are
+expected to bring the base near 52%.
+
+- The window sits in the middle, four columns of three banks flush with the
+  north core edge. Columns 0 and 1, and 2 and 3, are mirrored so that their
+  pin edges face a 20 um channel holding their bank ports and return
+  selectors. The drain band lies below the window.
+- Engines 0 and 1 sit in the west part and engines 2 and 3 in the east part.
+  Each engine's literal FIFO stands on the outer core edge and its command
+  FIFO one 20 um channel further in, both with pins toward the window, so no
+  row beside a FIFO is shorter than 14 um.
+- Soft placement blockages 4 um deep close the mouths of the channels
+  between macros.
+- ``rd_axi_*`` pins sit on the south edge in the west half and ``wr_axi_*``
+  pins in the east half. APB, ``irq``, scan, clocks and resets sit on the
+  west edge.
+- The power grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9
+  mesh. The M9 straps are the block's supply pins. Signals use M2 to M7.
+
+Clocks and test
+---------------
+
+``aclk`` clocks everything but the APB slave and the ``pclk`` half of the
+crossing. Clock gates (``lzd_clock_gate``, mapped to ``ICGx1``) sit on each
+engine's data registers, on each write entry and each pair of read-data
+registers of the bank ports, on the drain's reorder slots and beat FIFO, and
+on the realigner. Their test enable is ``scan_en``.
+
+For scan, every ``DFFHQN`` flip-flop is swapped for the ``SDFH`` of the same
+drive after the floorplan, keeping its name, with the first stage of each
+synchronizer left plain. After global placement the ``aclk`` scan flip-flops
+are cut into 15 chains by location and the ``pclk`` flip-flops form chain 15
+(``flow/scan_swap.tcl``, ``flow/scan_stitch.tcl``). The reset synchronizers
+have asynchronous resets and stay out of the chains. ``SDFH`` has only an
+inverted output, so a chain of odd length inverts its pattern.
