@@ -1,6 +1,8 @@
 # BACK END SETTINGS
-# Margins are in ps, like the constraints.
+# Margins are in ps, like the constraints, and the reach of a macro clock
+# pin to a leaf of the tree in um.
 export CTS_BUFFER      := BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_REACH ?= 60
 export SETUP_MARGIN    ?= 10
 export HOLD_MARGIN     ?= 15
 export TNS_END_PERCENT ?= 100
@@ -16,7 +18,7 @@ export ECO_SPEF_FAST   ?= $(B)/final.spef
 export HANDOFF         ?= final
 export VIEW_CORNERS    := SS TT FF
 
-cts_SETTINGS := CTS_BUFFER SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT
+cts_SETTINGS := CTS_BUFFER MACRO_CLOCK_REACH SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT
 route_SETTINGS := ROUTE_LAYER_ADJUSTMENT ROUTE_REPAIR SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT
 final_SETTINGS := FILL_CELLS
 eco_SETTINGS := ECO_SPEF_SLOW ECO_SPEF_FAST SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT FILL_CELLS

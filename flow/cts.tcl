@@ -16,7 +16,7 @@ estimate_parasitics -placement
 # MACRO CLOCK PINS
 # The tree builder puts the SRAMs on a tree of their own, which clocks them
 # well ahead of the registers. Their clock pins leave the net for the build
-# and join the register tree afterwards.
+# and join a leaf of the tree afterwards.
 set block [ord::get_db_block]
 set macro_clock_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "is_memory" *] -filter "is_clock==1"] {
@@ -29,22 +29,25 @@ puts "cts: [llength $macro_clock_pins] macro clock pins held out of the tree"
 # TREE
 set buffer $::env(CTS_BUFFER)
 clock_tree_synthesis -root_buf $buffer -buf_list $buffer \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets
 
-# Nets of the tree below root that drive anything other than a buffer,
-# reached through buffers only, so that none lies behind a clock gate.
+# Leaf nets of the tree below root, reached through buffers only, so that
+# none lies behind a clock gate: {net feeds_gates} for each net that drives
+# anything other than a buffer.
 proc clock_leaves {root} {
     set leaves {}
     set pending [list $root]
     while {[llength $pending]} {
         set pending [lassign $pending net]
         set ends 0
+        set gates 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
                 # A dummy load of the tree drives no net.
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
@@ -52,21 +55,28 @@ proc clock_leaves {root} {
                 }
             } else {
                 incr ends
+                if {[string match ICG* $master]} {
+                    incr gates
+                }
             }
         }
         if {$ends} {
-            lappend leaves $net
+            lappend leaves [list $net [expr {$gates > 0}]]
         }
     }
     return $leaves
 }
 
-# The leaf whose wiring passes nearest, judged by its driver and sink pins.
-proc nearest_leaf {leaves iterm} {
+# The leaf whose wiring passes nearest, judged by its driver and sink pins,
+# among those that no other macro has taken.
+proc nearest_leaf {leaves taken iterm} {
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance inf
     foreach net $leaves {
+        if {[dict exists $taken [$net getName]]} {
+            continue
+        }
         foreach pin [$net getITerms] {
             lassign [$pin getAvgXY] found pin_x pin_y
             set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
@@ -79,41 +89,51 @@ proc nearest_leaf {leaves iterm} {
     return [list $best $best_distance]
 }
 
-# MACROS ON THE REGISTER TREE
-# Each macro gets a leaf of its own: a copy of the nearest leaf buffer, fed
-# from that buffer's input and placed beside it. The macro is then clocked
-# at the depth of its neighbouring registers, and neither a leaf nor its
-# parent carries the wire to a 25 fF pin. Both clock pins of a FIFO share it.
+# MACROS ON THE CLOCK TREE
+# Each macro joins a leaf net that no other macro has taken, so no leaf
+# carries the pin load of several. Both clock pins of a FIFO share one. A
+# leaf that feeds clock gates is taken where one lies within reach: it
+# clocks the SRAM ahead of the gated registers that write it, which its
+# inputs' 50 ps of hold needs, while its setup slack is ample. Otherwise the
+# nearest register leaf serves.
+set reach [ord::microns_to_dbu $::env(MACRO_CLOCK_REACH)]
 set leaves_of {}
-set net_of_macro {}
+set leaf_of_macro {}
+set taken {}
 set hookups {}
 foreach entry $macro_clock_pins {
     lassign $entry iterm root
     set macro [[$iterm getInst] getName]
-    if {![dict exists $net_of_macro $macro]} {
+    if {[dict exists $leaf_of_macro $macro]} {
+        set leaf [dict get $leaf_of_macro $macro]
+        set distance 0
+    } else {
         set root_name [$root getName]
         if {![dict exists $leaves_of $root_name]} {
             dict set leaves_of $root_name [clock_leaves $root]
         }
-        lassign [nearest_leaf [dict get $leaves_of $root_name] $iterm] leaf distance
-        if {$leaf eq "" || [$leaf getFirstOutput] eq "NULL"} {
-            error "no leaf buffer of $root_name near $macro"
+        set all {}
+        set gate_feeders {}
+        foreach candidate [dict get $leaves_of $root_name] {
+            lassign $candidate net feeds_gates
+            lappend all $net
+            if {$feeds_gates} {
+                lappend gate_feeders $net
+            }
         }
-        set leaf_buffer [[$leaf getFirstOutput] getInst]
-        set index [dict size $net_of_macro]
-        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$index]
-        set net [odb::dbNet_create $block clknet_macro_$index]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-        [$buffer findITerm Y] connect $net
-        lassign [$leaf_buffer getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        dict set net_of_macro $macro $net
-        lappend hookups [format "%-56s %-32s %-36s %6.1f um" $macro [$buffer getName] \
-            [$leaf_buffer getName] [ord::dbu_to_microns $distance]]
+        lassign [nearest_leaf $gate_feeders $taken $iterm] leaf distance
+        if {$leaf eq "" || $distance > $reach} {
+            lassign [nearest_leaf $all $taken $iterm] leaf distance
+        }
+        if {$leaf eq ""} {
+            error "no free leaf of $root_name for $macro"
+        }
+        dict set leaf_of_macro $macro $leaf
+        dict set taken [$leaf getName] 1
     }
-    $iterm connect [dict get $net_of_macro $macro]
+    $iterm connect $leaf
+    lappend hookups [format "%-60s %-40s %8.1f um" "$macro/[[$iterm getMTerm] getName]" \
+        [$leaf getName] [ord::dbu_to_microns $distance]]
 }
 report_to cts_macro_clocks.txt {
     puts [join $hookups "\n"]
@@ -168,7 +188,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match hold* $name]} {
         incr hold_buffers
-    } elseif {[string match clkbuf* $name]} {
+    } elseif {[string match clkbuf* $name] || [string match delaybuf* $name]} {
         incr clock_buffers
     }
 }
