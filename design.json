@@ -78,16 +78,16 @@
     "plusargs": [
       "+test=workload",
       "+test=format_a",
-      "+test=format_b",
-      "+test=mixed",
-      "+test=stress",
-      "+test=errors",
+      "+test=format_b +seed=2",
+      "+test=mixed +seed=4",
+      "+test=stress +seed=5",
+      "+test=errors +seed=6",
       "+test=registers",
-      "+test=banks",
+      "+test=banks +seed=8",
       "+test=delta",
-      "+test=reset_aclk",
-      "+test=reset_pclk",
-      "+test=reset_both"
+      "+test=reset_aclk +seed=11",
+      "+test=reset_pclk +seed=12 +pclk_ns=10.037",
+      "+test=reset_both +seed=13 +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/specification.rst",

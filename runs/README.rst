@@ -7,5 +7,14 @@ hold uncertainty and ideal clocks before the tree. Hold before the tree is
 shown for reference only. Area is standard-cell area without macros. Each
 run has a record:
 
-- ``synth_engines.rst``: the first full synthesis and the engine count.
+- ``synth_abc_library.rst``: why synthesis merges the kit's combinational
+  Liberty files itself.
+- ``synth_engines.rst``: the first full synthesis, the recount at six, five
+  and four engines, and the engine count.
+- ``floorplan_six_engines.rst``: the first floorplan, which set the FIFO
+  channel width and the macros' check derates.
 - ``place_e4.rst``: the first placement of the four-engine base.
+- ``place_e4_second.rst``: the second placement and global route, on a
+  slightly larger core.
+- ``synth_keep_abc800.rst``: registers kept apart in synthesis, and ABC at
+  800 ps.

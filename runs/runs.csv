@@ -4,3 +4,10 @@ synth_e4,4,,synthesis,,,,,,23110,178634,engine count set to 4
 place_e4_td,4,320.004 x 199.8,placement,-111.4,-2486,-12.8,,,23063,178634,timing-driven global placement; 58 min
 place_e4_wl,4,320.004 x 199.8,placement,-472.6,-332571,-4.2,,,,,wirelength-driven global placement; 5 min
 grt_e4_td,4,320.004 x 199.8,global route,-155.5,-24159,-11.7,0,,,,zero overflow after 7 extra iterations; 2 min 21 s
+synth_e6_recount,6,,synthesis,,,,,,32188,248304,same RTL as synth_e5 and synth_e4_recount
+synth_e5,5,,synthesis,,,,,,27828,213904,same RTL as synth_e6_recount
+synth_e4_recount,4,,synthesis,,,,,,23333,178613,netlist of place_e4_058
+fp_e6,6,362.88 x 226.8,power grid,,,,,,,,placement stopped when the count went to 4; rows of 13.93 um beside the FIFOs
+place_e4_058,4,319.68 x 199.8,placement,-136.8,-3215,-10.2,,,23073,169845,density 0.58 and 18.5 um FIFO channels; cells as placed with taps
+grt_e4_058,4,319.68 x 199.8,global route,-166.8,-8331,-10.3,0,,23073,169845,zero overflow
+place_e4_core313,4,313.2 x 195.48,placement,-174.9,-3554,-13.0,,,23060,,timing-driven; the committed flow as CI runs it; 45.5% utilization without scan

@@ -13,9 +13,25 @@ Engines  Cells     Flip-flops   Cell area um2   Macros
 =======  ========  ===========  ==============  =====================
 
 The cell counts include 23,442 (six engines) and 16,939 (four engines)
-``BUFx2`` cells that the synthesis script inserts. Five engines were not
-synthesized, because the flow's run for them stopped on a missing variable
-before Yosys started.
+``BUFx2`` cells that the synthesis script inserts.
+
+A later recount took all three counts from one RTL (after the decode and
+reader changes), by ``make synth`` with ``ENGINES`` and ``BUILD_DIR`` on the
+command line. Cell area is the chip area less the macros' Liberty area
+(688.0 um2 a bank, 504.5 um2 for the two FIFOs of an engine).
+
+=======  ========  ========  =====  ===========  ==============
+Engines  Cells     Buffers   Ties   Flip-flops   Cell area um2
+=======  ========  ========  =====  ===========  ==============
+6        248,304   24,058    833    42,595       32,188
+5        213,904   20,684    705    37,262       27,828
+4        178,613   16,967    577    31,812       23,333
+=======  ========  ========  =====  ===========  ==============
+
+Each engine adds about 34,800 cells and 4,430 um2, and the rest of the block
+is about 39,200 cells. Buffers and ties aside, the synthesis bar of the
+limits (138,000) is missed by 161,069 logic cells at four engines, 192,515 at
+five and 223,413 at six.
 
 Both counts are far above the 46,000 placed cells of the specification. The
 flip-flops alone come to more than half of that figure. By unit, at six
