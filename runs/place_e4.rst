@@ -74,9 +74,8 @@ Smaller core
 The same flow on the reduced core of 313.2 x 195.48 um (the committed
 settings, as CI runs them) gave a worst slack of -174.9 ps and TNS -3.55 ns,
 with the same worst group in the header parser (28 levels) and 45.5%
-utilization before scan (50.0% projected with scan flip-flops). The tighter
-core made the header path 63 ps worse, because the parser's cells spread
-further around the west FIFOs. The picture of that run is
+utilization before scan (50.0% projected with scan flip-flops). The header path
+is 63 ps worse than on the larger core. We have not traced why. The picture of that run is
 ``place_layout_core313.png``.
 
 Not run

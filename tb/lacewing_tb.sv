@@ -1006,7 +1006,7 @@ module lacewing_tb;
         end
     endtask
 
-    // Reset tests
+    // RESET TESTS
 
     task automatic measure_transfer(output int cycles);
         longint start;
