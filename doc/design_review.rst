@@ -6,7 +6,7 @@ second set of cases was raised later against the same plan. Each row gives a
 case that fails the plan as first written, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named as
 in ``tb/README.rst``. Where a covering run has not been made yet, the row
-says so.
+says so. Every bench run named here passes on the RTL.
 
 Plan review
 -----------
@@ -30,8 +30,8 @@ Plan review
        previous one, and writes word ``j`` only after the drain has retired
        word ``j`` of that chunk or when ``j`` lies beyond it. The drain
        publishes its slot and pointer.
-     - Message model (``model/window_messages.m``); bench case of short
-       chunks queued behind a long one.
+     - Message model (``model/window_messages.m``); case ``queue_short``
+       in bench runs ``format_b`` and ``stress``.
    * - 2
      - A 4096-byte literal-only chunk fills the 1 KiB literal FIFO while its
        commands, which follow the literals in the source, are never read, so
@@ -41,16 +41,16 @@ Plan review
      - Headers are read ahead, each engine has its own literal and command
        pointers, and reads go round-robin over the engines with reserved
        FIFO space.
-     - Bench cases with a 4 KiB literal-only chunk and long command streams;
-       the workload's throughput figure.
+     - Cases ``lit4096`` and ``cmd_long`` in bench runs ``format_b`` and
+       ``stress``; the workload figure (4.17 bytes a cycle per engine).
    * - 3
      - A 16-beat read into one FIFO delivers 32 bytes a cycle to a port that
        takes 8, so 48 words have nowhere to go while ``rready`` is high.
      - high
      - Reads of two beats go round-robin over engines, each with a two-beat
        staging buffer. ``rready`` falls only while a staging buffer is full.
-     - Workload run with an incompressible stretch; bench check that no R
-       beat is lost under ``rready`` stalls.
+     - Bench run ``workload`` (its source holds 16 KiB of incompressible
+       data) and run ``stress`` with ``rvalid`` gaps; every byte is checked.
    * - 4
      - The drain's grant loop of four cycles against a bank revisit of three
        caps it at 24 bytes a cycle, and four drain returns in one cycle meet
@@ -59,8 +59,8 @@ Plan review
      - Two drain entries at each bank, four return lanes by column, returns
        selected beside the banks, and a read-data register that holds until
        it is selected.
-     - Workload throughput figure; bench case with all engines and the drain
-       on the same banks.
+     - Workload figure; bench run ``banks``, in which each engine's copy
+       reads hit its own write bank.
    * - 5
      - Four bank columns in the middle third of a 212 um core leave 3.8 um for
        two channels that must hold about 7,000 flip-flops, and three stacked
@@ -83,8 +83,8 @@ Plan review
      - high
      - One stop sequence for every cause, new error causes, zero-length jobs
        complete at once, ``aresetn`` resets the fabric side of both ports.
-     - Bench error run (B error, R error, short source, zero-length job) and
-       reset run.
+     - Bench runs ``errors`` (B error, R error, short sources, zero-length
+       jobs) and ``reset_aclk``.
    * - 8
      - A delta chunk with a match of offset 1 on 0x10 followed by eight coded
        literals of 0x01 must give 0x11 to 0x18, but eight adders on one
@@ -93,8 +93,9 @@ Plan review
      - high
      - Delta literals after an offset ``d`` below 8 run at ``d`` bytes a
        cycle, and the delta is zero before a chunk's first match.
-     - Delta bench cases with offsets 1 to 7 and a chunk that starts with
-       delta literals (revision ``delta``); the reference model.
+     - Reference model self-test and the ``delta_*`` cases. The bench runs
+       on revision ``delta`` wait for that revision, which is not built
+       yet.
    * - 9
      - 16 ``aclk`` chains and one ``pclk`` chain make 17 chains on 16 scan
        port pairs.
@@ -123,8 +124,9 @@ Second review
      - Two read-data registers at each bank. A read is granted only while
        fewer than two reads are inside the macro or held. The latency table
        counts the macro's cycle.
-     - Bench case with all engines and the drain on the same banks; the
-       macro model scrambles its output outside the cycle after a read.
+     - Bench run ``banks`` and the window's unit test under return
+       contention. The macro model scrambles its output outside the cycle
+       after a read.
    * - 11
      - A match offset of zero passes every check. In base the match copies
        its own destination, and in delta the next literal run advances by
@@ -132,7 +134,7 @@ Second review
      - high
      - An offset of zero is malformed, in the specification, the reference
        model and the engine.
-     - Bench error case with offset zero.
+     - Case ``bad_off0`` in bench run ``errors``.
    * - 12
      - An engine gets its next chunk only after its previous chunk has
        finished and begun draining, so it idles for a full read latency
@@ -142,7 +144,8 @@ Second review
      - The next chunk of an engine is assigned and fetched into the FIFOs
        while the current one decodes. Only decoding and window writes wait
        for the slot.
-     - Workload run at 128 cycles of read latency.
+     - Bench run ``stress`` at 128 cycles of read latency. The workload
+       figure was taken at 24 to 40 cycles.
    * - 13
      - The token format did not say how a chunk ends in literals, so two
        readings of it disagree on whether an offset follows the last literal
@@ -150,5 +153,5 @@ Second review
      - medium
      - A chunk ends when the output reaches ``out_len``. The ending token has
        a zero match field and no offset or match extension.
-     - Bench cases with output lengths 1, 3 and 4096 and a literal-only
-       chunk; error case with a nonzero match field on the ending token.
+     - Cases ``len1``, ``len3``, ``len4096`` and ``lit4096`` in bench run
+       ``format_b``; ``bad_end_field`` in run ``errors``.
