@@ -30,6 +30,7 @@
     "rtl/lzd_placement.v",
     "rtl/lzd_regfile.v",
     "rtl/lzd_reset_sync.v",
+    "rtl/lzd_reset_stage.v",
     "rtl/lzd_window_arbiter.v",
     "rtl/lzd_bank_port.v",
     "rtl/lzd_return_select.v",

@@ -124,9 +124,9 @@ Second review
      - Two read-data registers at each bank. A read is granted only while
        fewer than two reads are inside the macro or held. The latency table
        counts the macro's cycle.
-     - Bench run ``banks`` and the window's unit test under return
-       contention. The macro model scrambles its output outside the cycle
-       after a read.
+     - Bench run ``banks``, with every engine and the drain on the same
+       banks. The macro model scrambles its output outside the cycle after
+       a read, so a lost or late read shows as wrong output.
    * - 11
      - A match offset of zero passes every check. In base the match copies
        its own destination, and in delta the next literal run advances by

@@ -166,8 +166,9 @@ Minimum length
 
 Each reset must be held low for at least 40 ns, four ``pclk`` periods.
 
-- The ``aclk`` logic needs one ``aclk`` edge with its reset asserted, which
-  the asynchronous assertion gives at once.
+- The ``aclk`` logic needs two ``aclk`` edges with its reset asserted, one
+  for the reset registers beside the window and the engines and one for the
+  logic behind them. The asynchronous assertion starts this at once.
 - The ``pclk`` side learns that ``aclk`` is in reset through a two-flop
   synchronizer. It needs up to three ``pclk`` edges to see the level, and one
   more to end an access in progress with ``pslverr``. An ``aresetn`` pulse of

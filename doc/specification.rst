@@ -125,8 +125,9 @@ Submodules may be split further, one module per file. Wrappers:
 ``lzd_sram_sp256x64`` (``fakeram_256x64``), ``lzd_sram_2p128x64``
 (``fakeregfile_128x64``), ``lzd_sram_2p64x64`` (``fakeregfile_64x64``),
 ``lzd_clock_gate`` (``ICGx1``, test enable ``scan_en``), ``lzd_sync``
-(two-flop synchronizer) and ``lzd_reset_sync`` (asynchronous assertion,
-three-flop release, forced inactive by ``scan_mode``).
+(two-flop synchronizer), ``lzd_reset_sync`` (asynchronous assertion,
+three-flop release, forced inactive by ``scan_mode``) and ``lzd_reset_stage``
+(one register that repeats the synchronized reset beside a unit).
 
 Every unit takes ``clk``, a synchronous active-high ``rst`` from the reset
 synchronizer, and ``clear``, a one-cycle pulse from the job control that
@@ -134,6 +135,12 @@ returns all job state to its reset value (engines, FIFO pointers, credits,
 bank ports, chunk queue, drain and realigner). Data registers need no reset.
 The engine count is the top-level parameter ``ENGINES`` (4 to 6); engine
 indices are 3 bits wide.
+
+The window and each engine take ``rst`` through a register of their own
+(``lzd_reset_stage``) beside them, so no reset net spans the die. They enter
+and leave reset one ``aclk`` cycle after the units that drive the ports. No job
+can start in that cycle, because a job needs a descriptor written over the
+crossing, which takes several ``aclk`` cycles after the release.
 
 Window map
 ~~~~~~~~~~

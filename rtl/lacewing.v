@@ -69,6 +69,17 @@ module lacewing #(
         .rst         (rst)
     );
 
+    // The window and each engine take the reset through a register of their
+    // own, so that no reset net spans the die. They enter and leave reset one
+    // cycle after the units that drive the ports, which start no job then.
+    wire rst_window;
+
+    lzd_reset_stage window_reset (
+        .clk     (aclk),
+        .rst_in  (rst),
+        .rst_out (rst_window)
+    );
+
     lzd_reset_sync preset_sync (
         .clk         (pclk),
         .rst_n_async (presetn),
@@ -249,11 +260,19 @@ module lacewing #(
     genvar g;
     generate
         for (g = 0; g < E; g = g + 1) begin : engine
+            wire rst_engine;
+
+            lzd_reset_stage engine_reset (
+                .clk     (aclk),
+                .rst_in  (rst),
+                .rst_out (rst_engine)
+            );
+
             lzd_engine #(
                 .INDEX (g)
             ) copy_engine (
                 .clk           (aclk),
-                .rst           (rst),
+                .rst           (rst_engine),
                 .clear         (clear),
                 .scan_en       (scan_en),
                 .chunk_valid   (chunk_valid[g]),
@@ -305,7 +324,7 @@ module lacewing #(
         .ENGINES (E)
     ) window (
         .clk           (aclk),
-        .rst           (rst),
+        .rst           (rst_window),
         .clear         (clear),
         .scan_en       (scan_en),
         .eng_wr_valid  (eng_wr_valid),

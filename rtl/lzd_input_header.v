@@ -43,6 +43,15 @@ module lzd_input_header #(
     wire [10:0] lit_round = {1'b0, field_lit[12:3]} + {10'd0, field_lit[2:0] != 3'd0};
     wire [10:0] cmd_round = {1'b0, field_cmd[12:3]} + {10'd0, field_cmd[2:0] != 3'd0};
 
+    // Word offsets of the command stream and of the next header, counted
+    // from the header word. They are formed here from the raw fields, so
+    // that the next stage has only the address sums.
+    wire        lit_partial = field_lit[2:0] != 3'd0;
+    wire        cmd_partial = field_cmd[2:0] != 3'd0;
+    wire [11:0] cmd_offset = {2'd0, field_lit[12:3]} + {10'd0, lit_partial, ~lit_partial};
+    wire [11:0] end_offset = {2'd0, field_lit[12:3]} + {2'd0, field_cmd[12:3]} +
+                             {10'd0, lit_partial & cmd_partial, lit_partial ^ cmd_partial} + 12'd1;
+
     reg         stage1_valid;
     reg         stage1_bad;
     reg  [12:0] stage1_out;
@@ -51,6 +60,8 @@ module lzd_input_header #(
     reg         stage1_delta;
     reg  [10:0] stage1_lit_words;
     reg  [10:0] stage1_cmd_words;
+    reg  [11:0] stage1_cmd_offset;
+    reg  [11:0] stage1_end_offset;
 
     always @(posedge clk) begin
         if (rst | clear)
@@ -69,6 +80,8 @@ module lzd_input_header #(
         stage1_delta <= field_delta;
         stage1_lit_words <= lit_round;
         stage1_cmd_words <= cmd_round;
+        stage1_cmd_offset <= cmd_offset;
+        stage1_end_offset <= end_offset;
     end
 
     // STREAM ADDRESSES
@@ -83,9 +96,6 @@ module lzd_input_header #(
     reg  [36:0] stage2_lit_addr;
     reg  [36:0] stage2_cmd_addr;
     reg  [37:0] stage2_end_addr;
-
-    wire [11:0] cmd_offset = {1'b0, stage1_lit_words} + 12'd1;
-    wire [11:0] end_offset = {1'b0, stage1_lit_words} + {1'b0, stage1_cmd_words} + 12'd1;
 
     always @(posedge clk) begin
         if (rst | clear)
@@ -103,8 +113,8 @@ module lzd_input_header #(
         stage2_lit_words <= stage1_lit_words[9:0];
         stage2_cmd_words <= stage1_cmd_words[9:0];
         stage2_lit_addr <= header_addr + 37'd1;
-        stage2_cmd_addr <= header_addr + {25'd0, cmd_offset};
-        stage2_end_addr <= {1'b0, header_addr} + {26'd0, end_offset};
+        stage2_cmd_addr <= header_addr + {25'd0, stage1_cmd_offset};
+        stage2_end_addr <= {1'b0, header_addr} + {26'd0, stage1_end_offset};
     end
 
     // SOURCE END COMPARE
