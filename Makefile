@@ -45,13 +45,13 @@ $(B)/synth.sig: FORCE
 	$(call signature,design.json $(RTL) flow/synth.tcl flow/cells/*.v)
 
 $(B)/floorplan.sig: $(B)/synth.sig FORCE
-	$(call signature,$< $(FLOW_COMMON) flow/floorplan.tcl $(SDC))
+	$(call signature,$< $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(SDC))
 
 $(B)/pdn.sig: $(B)/floorplan.sig FORCE
 	$(call signature,$< $(FLOW_COMMON) flow/pdn.tcl)
 
 $(B)/place.sig: $(B)/pdn.sig FORCE
-	$(call signature,$< $(FLOW_COMMON) flow/timing.tcl flow/place.tcl flow/image.tcl $(SDC))
+	$(call signature,$< $(FLOW_COMMON) flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl flow/image.tcl $(SDC))
 
 $(B)/grt.sig: $(B)/place.sig FORCE
 	$(call signature,$< $(FLOW_COMMON) flow/timing.tcl flow/grt.tcl flow/image.tcl $(SDC))
@@ -114,3 +114,9 @@ clean:
 
 # PROTOCOL MODELS
 include model/model.mk
+
+# SCAN SHIFT SIMULATION
+-include tests/scan/scan.mk
+
+# DELTA REVISION
+-include eco/delta.mk

@@ -171,7 +171,7 @@ report_to cts_tree.txt {
 # slow and the fast corner. The hold margin covers the step from estimated to
 # extracted wires.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -57,7 +57,7 @@ foreach net [$block getNets] {
 # REPAIR
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move.

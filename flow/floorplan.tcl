@@ -254,6 +254,9 @@ foreach term [$block getBTerms] {
     }
 }
 
+# SCAN FLIP-FLOPS
+source flow/scan_swap.tcl
+
 # TAPS
 source $kit/openRoad/tapcell.tcl
 

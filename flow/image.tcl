@@ -17,7 +17,7 @@ proc save_views {} {
     if {$stage eq "grt"} {
         gui::set_display_controls "Heat Maps/Placement Density" visible false
         gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-        save_image -width 900 $build/reports/grt_congestion.png
+        save_image -width 600 $build/reports/grt_congestion.png
     }
 }
 

@@ -14,6 +14,10 @@ if {$::env(TIMING_DRIVEN)} {
 }
 global_placement {*}$placement_args
 
+# SCAN CHAINS
+set scan_chain_file $build/reports/scan_chains.txt
+source flow/scan_stitch.tcl
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

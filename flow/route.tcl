@@ -35,7 +35,7 @@ if {$::env(ROUTE_REPAIR)} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+    repair_hold
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
     estimate_parasitics -global_routing

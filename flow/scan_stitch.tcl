@@ -4,12 +4,12 @@
 # pclk flip-flops form chain 15. Each SDFH inverts, so a chain of odd length
 # inverts its pattern. The chain list is written for the shift simulation.
 set block [ord::get_db_block]
-set chain_file [lindex $argv 0]
+set dbu [$block getDbUnitsPerMicron]
 set aclk_chains 15
 
+# Follows a clock net back through buffers and clock gates to its port.
 proc clock_root {net} {
-    # Follow the clock net back through buffers and clock gates to a port.
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }
@@ -22,17 +22,13 @@ proc clock_root {net} {
         if {$driver eq ""} {
             return ""
         }
-        set inst [$driver getInst]
-        set input ""
+        set input "NULL"
         foreach pin {CLK A} {
-            set iterm [$inst findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set iterm [[$driver getInst] findITerm $pin]
+            if {$iterm ne "NULL"} {
                 set input [$iterm getNet]
                 break
             }
-        }
-        if {$input eq ""} {
-            return ""
         }
         set net $input
     }
@@ -46,33 +42,67 @@ foreach inst [$block getInsts] {
         continue
     }
     set root [clock_root [[$inst findITerm CLK] getNet]]
-    if {![info exists flops($root)]} {
+    if {$root ni {aclk pclk}} {
         error "scan: [$inst getName] has clock root '$root'"
     }
-    set box [$inst getBBox]
-    lappend flops($root) [list $inst [$box xCenter] [$box yCenter]]
+    lassign [$inst getLocation] x y
+    lappend flops($root) [list $inst $x $y]
 }
 
 # CHAIN ORDER
+# Within a stripe the walk runs east and west by turns in bands of eight
+# rows, because a strict order by height would cross the whole stripe at
+# almost every step.
+set band [expr {8 * 0.27 * $dbu}]
+
+proc serpentine {members} {
+    global band
+    set rows {}
+    foreach member $members {
+        lappend rows [linsert $member end [expr {int([lindex $member 2] / $band)}]]
+    }
+    set order {}
+    set rows [lsort -integer -index 3 $rows]
+    while {[llength $rows]} {
+        set level [lindex $rows 0 3]
+        set last [lsearch -integer -index 3 -not $rows $level]
+        if {$last < 0} {
+            set last [llength $rows]
+        }
+        set direction [expr {$level % 2 ? "-decreasing" : "-increasing"}]
+        lappend order {*}[lsort -integer $direction -index 1 [lrange $rows 0 $last-1]]
+        set rows [lrange $rows $last end]
+    }
+    return $order
+}
+
 set chains {}
 set by_x [lsort -integer -index 1 $flops(aclk)]
 set count [llength $by_x]
 for {set chain 0} {$chain < $aclk_chains} {incr chain} {
     set first [expr {$chain * $count / $aclk_chains}]
     set last [expr {($chain + 1) * $count / $aclk_chains - 1}]
-    set stripe [lrange $by_x $first $last]
-    lappend chains [lsort -integer -index 2 $stripe]
+    lappend chains [serpentine [lrange $by_x $first $last]]
 }
-lappend chains [lsort -integer -index 2 $flops(pclk)]
+lappend chains [serpentine $flops(pclk)]
 
 # STITCH
-set report [open $chain_file w]
+file mkdir [file dirname $scan_chain_file]
+set report [open $scan_chain_file w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set members [lindex $chains $chain]
     if {[llength $members] == 0} {
         error "scan: chain $chain is empty"
     }
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+    # The RTL leaves scan_in unconnected, so the port may have no net yet.
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$port getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $port connect $previous
+    }
+
     set names {}
     foreach member $members {
         set inst [lindex $member 0]
@@ -82,25 +112,33 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
             set previous [odb::dbNet_create $block "scan_chain_${chain}_[llength $names]"]
             [$inst findITerm QN] connect $previous
         }
-        lappend names [$inst getName]
+        lappend names [string map {\\ ""} [$inst getName]]
     }
 
-    # The RTL ties scan_out low, so its tie cell goes and the port takes the
-    # last flip-flop's output.
+    # The RTL ties scan_out low through a tie cell and a buffer. Both go, and
+    # the port takes the last flip-flop's output.
     set port [$block findBTerm "scan_out\[$chain\]"]
-    set old_net [$port getNet]
+    set net [$port getNet]
     $port disconnect
-    $port connect $previous
-    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-        foreach iterm [$old_net getITerms] {
-            set tie [$iterm getInst]
-            if {[string match "TIE*" [[$tie getMaster] getName]]} {
-                odb::dbInst_destroy $tie
-            }
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        set driver [lindex [$net getITerms] 0]
+        set inst [$driver getInst]
+        if {![$driver isOutputSignal] || ![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+            error "scan: scan_out\[$chain\] was driven by [$inst getName]"
         }
-        odb::dbNet_destroy $old_net
+        set input [$inst findITerm A]
+        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
     }
-    puts $report "chain $chain [llength $names] [lindex $names 0] [lindex $names end]"
+    $port connect $previous
+
+    set clock [expr {$chain < $aclk_chains ? "aclk" : "pclk"}]
+    puts $report "chain $chain $clock [llength $names]"
+    foreach name $names {
+        puts $report "  $name"
+    }
 }
 close $report
 puts "scan: [llength $flops(aclk)] aclk and [llength $flops(pclk)] pclk flip-flops in [llength $chains] chains"

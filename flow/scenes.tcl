@@ -95,3 +95,12 @@ proc report_extracted_timing {stage} {
     }
     report_stage_timing $stage
 }
+
+# Hold repair may use the kit's delay cells, which the platform's *xp*
+# pattern bars elsewhere. On a trial placement they took 5,450 cells where
+# BUFx2 alone took 11,980.
+proc repair_hold {} {
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+    set_dont_use $::env(HOLD_CELLS)
+}

@@ -65,8 +65,19 @@ synth -top lacewing -run :fine
 synth -top lacewing -run fine:check
 splitnets
 yosys rename -wire {t:$_*DFF*}
+
+# Registers that hold the same value in different units, such as the drain
+# pointer that each engine takes in, would be merged into one after
+# flattening, and that one register would then drive every unit across the
+# die. They are kept apart while the flat design is optimized, and dead ones
+# are removed afterwards.
+setattr -set keep 1 {t:$_*DFF*}
 flatten
 opt -purge
+setattr -unset keep {t:$_*DFF*}
+opt_expr
+opt_dff
+opt_clean -purge
 
 # FLIP-FLOPS
 dfflibmap -liberty $seq_lib {*}$dont_use_args

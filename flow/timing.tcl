@@ -35,6 +35,7 @@ proc report_worst_paths {count} {
 proc report_stage_timing {stage} {
     report_to ${stage}_timing.txt {
         puts "STAGE $stage"
+        report_design_area
         report_worst_slack -max
         report_worst_slack -min
         report_tns

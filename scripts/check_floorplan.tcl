@@ -270,6 +270,60 @@ foreach term [$block getBTerms] {
 verdict pin_sides [expr {[llength $bad] == 0}] \
     "[llength [$block getBTerms]] ports[expr {[llength $bad] ? ": [join [lrange $bad 0 5] {; }]" : ""}]"
 
+# PIN ORDER
+# The bits of each bus follow their index along the edge: west to east on the
+# south edge, south to north on the west edge.
+set buses {}
+foreach term [$block getBTerms] {
+    if {![regexp {^(.+)\[(\d+)\]$} [$term getName] -> bus index]} {
+        continue
+    }
+    set pins [$term getBPins]
+    if {![llength $pins]} {
+        continue
+    }
+    lassign [box_um [[lindex $pins 0] getBBox]] left bottom
+    set along [expr {$left <= $die_left + 1e-3 ? $bottom : $left}]
+    dict lappend buses $bus [list $index $along]
+}
+set bad {}
+dict for {bus bits} $buses {
+    set previous -inf
+    foreach bit [lsort -integer -index 0 $bits] {
+        lassign $bit index along
+        if {$along <= $previous} {
+            lappend bad "$bus\[$index\]"
+            break
+        }
+        set previous $along
+    }
+}
+verdict pin_order [expr {[dict size $buses] > 0 && [llength $bad] == 0}] \
+    "[dict size $buses] buses[expr {[llength $bad] ? ", out of order from [join [lrange $bad 0 5] {, }]" : " in index order"}]"
+
+# CELLS AND THRESHOLD VOLTAGES
+# Placed standard cells without fill, decap, taps and end caps, held to the
+# specification's 46,000 within 15 percent, and SLVT cells to at most a
+# quarter of them.
+set placed_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $name] || [$master getType] ne "CORE"} {
+        continue
+    }
+    incr placed_cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+        incr slvt_cells
+    }
+}
+verdict placed_cells [expr {abs($placed_cells - 46000) <= 0.15 * 46000}] \
+    "$placed_cells placed cells against 46,000"
+set slvt_share [expr {$placed_cells ? 100.0 * $slvt_cells / $placed_cells : 100.0}]
+verdict slvt_share [expr {$placed_cells > 0 && $slvt_share <= 25.0}] \
+    [format "%d SLVT cells, %.1f%% of %d" $slvt_cells $slvt_share $placed_cells]
+
 # ROUTING LAYERS
 # Signals end at M7 in the flow's settings and in any wiring already made;
 # the supply pins are on M9.
