@@ -1,0 +1,78 @@
+include = "signoff/lacewing.limits.toml"
+design = "eco/delta.json"
+
+[files]
+synth = "build/delta/synth.v"
+odb = "build/delta/final.odb"
+gds = "build/delta/final.gds"
+
+# FROZEN LAYOUT
+[frozen]
+start = "build/lacewing/final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the delta revision is placed and routed in the base outline, so integration sees the same die, pins and pin order in both revisions"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lacewing_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lacewing_shift.sdc"]
+
+# MACROS
+# The kit's fakeregfile models have other ports than the LEF, so each macro
+# is simulated from its own model.
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["aresetn", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a three-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["aresetn", "presetn"]
+modes = ["shift"]
+reason = "in shift scan_mode holds every synchronized reset inactive, so the raw resets reach only the synchronizer flip-flops, which are kept out of the chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.request_q*", "regfile.ack_q*"]
+reason = "the APB request and its acknowledge are levels of a four-phase handshake, each taken through a two-flop lzd_sync on the far clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["areset_sync.stages[2]*"]
+reason = "the APB slave sees the aclk reset through its own two-flop lzd_sync, to answer with an error while the aclk side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.write_q*", "apb.addr_q*", "apb.wdata_q*", "regfile.read_q*", "regfile.error_q*"]
+reason = "address, write data, read data and error are held stable from before the request rises until the acknowledge has been seen, and are sampled only on the synchronized handshake"
+
+# TEST INSERTION
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis, so the RTL's scan ports are unconnected until then"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["rd_axi_arlen", "rd_axi_arsize", "rd_axi_arburst", "rd_axi_arid", "wr_axi_awsize", "wr_axi_awburst", "wr_axi_awid"]
+reason = "reads are always INCR bursts of two 32-byte beats and writes always INCR bursts of 32-byte beats, each port with one ID, so these AXI fields are fixed"
