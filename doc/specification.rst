@@ -93,6 +93,31 @@ far. Before the first match of a chunk the added byte is zero. A literal run
 that follows a match of offset ``d`` below 8 runs at ``d`` bytes a cycle, so
 every added byte comes from an earlier cycle.
 
+The delta revision is carried as a patch to the base RTL (``eco/delta.patch``,
+applied to a copy by ``make delta-src``). In the engine:
+
+- The chunk queue entry keeps the delta flag. The check stage keeps the
+  chunk's last match offset ``d``, which is taken when a token with a match
+  leaves the stage and cleared at chunk start.
+- In a delta chunk, a token with literals after the first match is sent as
+  two operations: a literal operation whose source lies ``d`` bytes back
+  (near select for ``d`` under 8, bypass for 8 to 64, window read stream
+  above), then a match operation without literals that starts on lane 0. The
+  decoder is held for one cycle while the first is sent. Literals before the
+  first match are sent as in the base revision.
+- A literal operation that reads the window takes one entry of the read
+  stream and follows the same ordering rules as a match.
+- The plan runs a delta literal operation at 8 bytes a cycle, or at ``d``
+  bytes a cycle for ``d`` under 8.
+- In the execute stage each literal lane adds, modulo 256, the byte that a
+  match lane with the same source would copy. Both operands come from
+  registers, so each lane has one 8-bit adder and no chain.
+
+Chunks without the flag run cycle for cycle as in the base revision. In a
+delta chunk, each token with both literals and a match costs one more decode
+cycle, and a literal run behind an offset above 64 stalls like a match at
+that offset.
+
 Jobs
 ~~~~
 
