@@ -270,6 +270,7 @@ module lacewing_tb;
     longint job_length [0:MAX_JOBS-1];
     int     job_cause [0:MAX_JOBS-1];
     bit     job_header_fault [0:MAX_JOBS-1];
+    int     job_engine [0:MAX_JOBS-1];         // engine a chunk fault must name, -1 for any
     int     job_write [0:MAX_JOBS-1];
 
     // throughput window
@@ -475,6 +476,7 @@ module lacewing_tb;
         job_length[job] = length;
         job_cause[job] = cause;
         job_header_fault[job] = header_fault;
+        job_engine[job] = -1;
         job_write[job] = -1;
         if (reserve > 0)
             write_memory.add_job(name, dest, length, reserve, kind, job_write[job]);
@@ -509,6 +511,8 @@ module lacewing_tb;
         if (cause_override >= 0)
             cause = cause_override;
         new_job(name, longint'(info[0]), length, cause, header_fault, cause == CAUSE_NONE ? COMPLETE : STOPPABLE, job);
+        if (name.len() == 11 && name.substr(0, 9) == "bad_engine")
+            job_engine[job] = name.substr(10, 10).atoi();
         read_memory.load({folder, "source.hex"}, job_source[job]);
         if (length > 0)
             write_memory.load_expect({folder, "expect.hex"}, job_dest[job], length);
@@ -581,6 +585,9 @@ module lacewing_tb;
                 fail($sformatf("job %0d (%s): ERROR engine %0d for a header fault", job, job_name[job], error[10:8]));
             if (!job_header_fault[job] && error[10:8] >= engines)
                 fail($sformatf("job %0d (%s): ERROR engine %0d for a chunk fault", job, job_name[job], error[10:8]));
+            if (job_engine[job] >= 0 && error[10:8] != job_engine[job])
+                fail($sformatf("job %0d (%s): ERROR engine %0d, expected %0d", job, job_name[job], error[10:8],
+                               job_engine[job]));
         end
         apb_write(REG_ERROR, $urandom);
         expect_register(REG_ERROR, 32'hFFFF_FFFF, 0);
@@ -688,6 +695,8 @@ module lacewing_tb;
         $display("asset workload: %0d bytes acknowledged in %0d cycles with %0d engines", bytes, cycles, engines);
         $display("FIGURE engine_bytes_per_cycle %0.2f", figure);
         $display("FIGURE cycles %0d", cycles);
+        if (figure < 4.0)
+            fail($sformatf("asset workload: %0.2f bytes a cycle per engine, below the sustained 4", figure));
     endtask
 
     task automatic run_mixed();
@@ -720,7 +729,7 @@ module lacewing_tb;
                 "bad_off_bit15", "bad_off4095", "bad_match_end", "bad_lit_end", "bad_lit_short", "bad_cmd_short",
                 "bad_cmd_short_ext", "bad_cmd_short_token", "bad_cmd_left", "bad_cmd_left_token", "bad_lit_left",
                 "bad_end_field", "trunc_header", "trunc_after_header", "trunc_literals", "trunc_padding",
-                "trunc_first"};
+                "trunc_first", "bad_cmd_short_ext_offset", "bad_cmd_short_ext_end"};
         good = '{"off1", "off7", "off63", "len9", "lengths", "off2", "off64"};
         set_fabric(20, 40, 10, 10, 2, 20);
         apb_write(REG_IRQ_ENABLE, 32'h3);
@@ -731,6 +740,13 @@ module lacewing_tb;
             end
             prepare_case(bad[i], -1, job);
             run_stop(job, good[i % good.size()], i % 2 == 0);
+        end
+
+        // The chunk after n chunks of 4096 literals goes to engine n, because
+        // each engine before it is still fetching, so its fault names engine n.
+        for (int n = 0; n < engines; n++) begin
+            prepare_case($sformatf("bad_engine%0d", n), -1, job);
+            run_stop(job, good[n % good.size()], n % 2 == 1);
         end
 
         // read response error on a chosen beat
@@ -1236,8 +1252,8 @@ module lacewing_tb;
         real pclk_phase;
         logic [31:0] config_value;
 
-        aresetn = 0;
-        presetn = 0;
+        aresetn = 1;
+        presetn = 1;
         aclk = 0;
         pclk = 0;
         scan_en = 0;
@@ -1284,6 +1300,13 @@ module lacewing_tb;
         read_memory.fill_random();
 
         // power-up: both resets together at their minimum length
+        // They fall just after time zero, before the first clock edge. The
+        // reset synchronizers clear on a falling edge in simulation, and from
+        // a random start state they may otherwise show no reset until a clock
+        // edge has passed.
+        #0.1;
+        aresetn = 0;
+        presetn = 0;
         #(reset_ns);
         aresetn = 1;
         presetn = 1;

@@ -19,9 +19,20 @@ module tb_apb_master #(
     int wait_cycles;                           // access-phase cycles of the last transfer
     int reset_edges;
 
+    // transfer handed to the bus process
+    bit          request_busy;
+    bit          request_immediate;
+    bit          request_write;
+    logic [11:0] request_addr;
+    logic [31:0] request_data;
+    logic [31:0] reply_rdata;
+    bit          reply_slverr;
+    bit          reply_aborted;
+
     initial begin
         errors = 0;
         reset_edges = 0;
+        request_busy = 0;
         psel = 0;
         penable = 0;
         pwrite = 0;
@@ -58,9 +69,34 @@ module tb_apb_master #(
     endtask
 
     // With immediate set the setup phase is driven at once, so that the
-    // next rising edge of pclk samples it.
+    // next rising edge of pclk samples it. Verilator copies a task into every
+    // call site, so each call hands its transfer to the one bus process
+    // below, which keeps the bench's build time to minutes.
     task automatic access(input bit immediate, input bit write, input logic [11:0] addr, input logic [31:0] data,
                           output logic [31:0] rdata, output bit slverr, output bit aborted);
+        request_immediate = immediate;
+        request_write = write;
+        request_addr = addr;
+        request_data = data;
+        request_busy = 1;
+        wait (!request_busy);
+        rdata = reply_rdata;
+        slverr = reply_slverr;
+        aborted = reply_aborted;
+    endtask
+
+    // BUS PROCESS
+    initial begin
+        forever begin
+            wait (request_busy);
+            bus_access(request_immediate, request_write, request_addr, request_data, reply_rdata, reply_slverr,
+                       reply_aborted);
+            request_busy = 0;
+        end
+    end
+
+    task automatic bus_access(input bit immediate, input bit write, input logic [11:0] addr, input logic [31:0] data,
+                              output logic [31:0] rdata, output bit slverr, output bit aborted);
         rdata = 0;
         slverr = 0;
         aborted = 0;

@@ -491,11 +491,25 @@ def malformed_cases():
     cases.append(bad_case("bad_cmd_short", command_cut([(10, 8, 3), (4, 6, 5), (3,)], 2), model.FAULT_CMD_SHORT))
     cases.append(bad_case("bad_cmd_short_ext", command_cut([(10, 8, 3), (4, 300, 5), (3,)], 2), model.FAULT_CMD_SHORT))
     cases.append(bad_case("bad_cmd_short_token", lambda rng: token_chunk(rng, [(10, 8, 3), (4, 6, 5)], out_len=40), model.FAULT_CMD_SHORT))
+    cases.append(bad_case("bad_cmd_short_ext_offset", command_cut([(10, 8, 3), (20, 6, 5), (3,)], 2), model.FAULT_CMD_SHORT))
+    cases.append(bad_case("bad_cmd_short_ext_end", command_cut([(10, 8, 3), (20, 6, 5), (3,)], 3), model.FAULT_CMD_SHORT))
 
     cases.append(bad_case("bad_cmd_left", lambda rng: token_chunk(rng, [(10, 8, 3), (4, 6, 5), (3,)], commands_extra=b"\0"), model.FAULT_CMD_LEFT))
     cases.append(bad_case("bad_cmd_left_token", lambda rng: token_chunk(rng, [(10, 8, 3), (4, 6, 5)], commands_extra=token_bytes(1)), model.FAULT_CMD_LEFT))
     cases.append(bad_case("bad_lit_left", lambda rng: token_chunk(rng, [(10, 8, 3), (4, 6, 5), (3,)], literal_count=18), model.FAULT_LIT_LEFT))
     cases.append(bad_case("bad_end_field", lambda rng: token_chunk(rng, [(10, 8, 3), (4, 0, 0, 3)], out_len=22), model.FAULT_END_FIELD))
+
+    # The n-th chunk goes to engine n while every engine before it is still fetching 4096 literals,
+    # so the fault names engine n.
+    for engine in range(6):
+        rng = random.Random(f"bad_engine{engine}")
+        job = Job()
+        for _ in range(engine):
+            job.steps([Step(rng.randbytes(4096))])
+        output = bytes(job.output)
+        job.source += token_chunk(rng, [(10, 8, 3), (4, 6, 23), (5,)])
+        cases.append(Case(f"bad_engine{engine}", bytes(job.source), output, cause=model.CAUSE_MALFORMED,
+                          fault=model.FAULT_OFFSET_FAR))
 
     # source ends early
     def cut_chunk(rng, keep):
