@@ -37,3 +37,10 @@ set_input_delay {*}$pclk_outside -max 5000 $apb_inputs
 set_input_delay {*}$pclk_outside -min 0 $apb_inputs
 set_output_delay {*}$pclk_outside -max 5000 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0 $apb_outputs
+
+# SCAN PORTS
+# In the functional mode scan_en is low, so scan_in reaches only the scan
+# inputs that no flip-flop selects, and scan_out repeats the last register of
+# each chain to no receiver. Both are timed in the shift mode.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

@@ -11,7 +11,10 @@ export SITE         := asap7sc7p5t
 
 # SYNTHESIS
 # DFFHQx4 has no scan twin, so flip-flops map to DFFHQN.
-export SYNTH_PERIOD_PS := 1000
+# ABC times gates without wires, placement buffers, derates, uncertainty or
+# setup, so it maps for 800 ps: a header sum that ABC saw inside 1000 ps
+# arrived at 1131 ps after placement.
+export SYNTH_PERIOD_PS := 800
 export DONT_USE_CELLS  := DFFHQx4_ASAP7_75t_L *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 export TIE_HIGH        := TIEHIx1_ASAP7_75t_L H
 export TIE_LOW         := TIELOx1_ASAP7_75t_L L

@@ -55,7 +55,7 @@ module lzd_input #(
     // JOB STATE
     reg         job_active;
     reg         halted;                 // own error seen, stop not yet arrived
-    reg  [40:0] source_end;
+    wire [40:0] source_end;
 
     // The job control lowers stop in the clear cycle itself, so clear also
     // holds off new reads and assignments for that cycle.
@@ -435,10 +435,36 @@ module lzd_input #(
         end
     end
 
+    // The source end is summed over two cycles, the upper bits in the cycle
+    // after the job starts. The first header returns several cycles later.
+    reg         source_upper;
+    reg  [19:0] source_addr_high;
+    reg  [11:0] source_len_high;
+    reg  [20:0] source_low;             // bits 19:0 and their carry
+    reg  [20:0] source_high;            // bits 40:20
+
+    always @(posedge clk) begin
+        if (rst)
+            source_upper <= 1'b0;
+        else
+            source_upper <= job_start;
+    end
+
+    always @(posedge clk) begin
+        if (job_start) begin
+            source_low <= {1'b0, job_src_addr[19:3], 3'd0} + {1'b0, job_src_len[19:0]};
+            source_addr_high <= job_src_addr[39:20];
+            source_len_high <= job_src_len[31:20];
+        end
+        if (source_upper)
+            source_high <= {1'b0, source_addr_high} + {9'd0, source_len_high} + {20'd0, source_low[20]};
+    end
+
+    assign source_end = {source_high, source_low[19:0]};
+
     always @(posedge clk) begin
         if (job_start) begin
             header_addr <= job_src_addr[39:3];
-            source_end <= {1'b0, job_src_addr[39:3], 3'd0} + {9'd0, job_src_len};
         end else if (parse_accept) begin
             header_addr <= parse_end_addr;
         end

@@ -104,6 +104,18 @@ module lzd_input_header #(
             stage2_valid <= stage1_valid;
     end
 
+    // The sums are split at bit 12. The upper part of the header address is
+    // incremented ahead, because the address is stable while a header is
+    // parsed, and the carry out of the lower part selects it.
+    reg  [25:0] addr_high_next;
+
+    always @(posedge clk)
+        addr_high_next <= {1'b0, header_addr[36:12]} + 26'd1;
+
+    wire [12:0] cmd_low = {1'b0, header_addr[11:0]} + {1'b0, stage1_cmd_offset};
+    wire [12:0] end_low = {1'b0, header_addr[11:0]} + {1'b0, stage1_end_offset};
+    wire [25:0] addr_high = {1'b0, header_addr[36:12]};
+
     always @(posedge clk) begin
         stage2_bad <= stage1_bad;
         stage2_out <= stage1_out;
@@ -113,8 +125,8 @@ module lzd_input_header #(
         stage2_lit_words <= stage1_lit_words[9:0];
         stage2_cmd_words <= stage1_cmd_words[9:0];
         stage2_lit_addr <= header_addr + 37'd1;
-        stage2_cmd_addr <= header_addr + {25'd0, stage1_cmd_offset};
-        stage2_end_addr <= {1'b0, header_addr} + {26'd0, stage1_end_offset};
+        stage2_cmd_addr <= {cmd_low[12] ? addr_high_next[24:0] : addr_high[24:0], cmd_low[11:0]};
+        stage2_end_addr <= {end_low[12] ? addr_high_next : addr_high, end_low[11:0]};
     end
 
     // SOURCE END COMPARE

@@ -97,6 +97,7 @@ module lzd_regfile #(
     reg [3:0]  error_cause;
     reg [2:0]  error_engine;
     reg [31:0] done_count;
+    reg [15:0] done_high_next;          // upper half of done_count plus one
     reg [1:0]  irq_status;
     reg [1:0]  irq_enable;
     reg        irq_q;
@@ -370,6 +371,7 @@ module lzd_regfile #(
             error_cause <= 4'd0;
             error_engine <= 3'd0;
             done_count <= 32'd0;
+            done_high_next <= 16'd1;
             irq_status <= 2'b00;
             irq_q <= 1'b0;
         end else begin
@@ -381,8 +383,13 @@ module lzd_regfile #(
                 error_cause <= fault_cause;
                 error_engine <= fault_engine;
             end
+            // The upper half steps at most once in 65,536 events, so its
+            // increment is registered ahead.
+            done_high_next <= done_count[31:16] + 16'd1;
             if (done_event)
-                done_count <= done_count + 32'd1;
+                done_count[15:0] <= done_count[15:0] + 16'd1;
+            if (done_event & (&done_count[15:0]))
+                done_count[31:16] <= done_high_next;
             if (write & hit_irq_status)
                 irq_status <= irq_status & ~xwdata[1:0];
             if (done_event)
