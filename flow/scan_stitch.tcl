@@ -4,7 +4,6 @@
 # pclk flip-flops form chain 15. Each SDFH inverts, so a chain of odd length
 # inverts its pattern. The chain list is written for the shift simulation.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set aclk_chains 15
 
 # Follows a clock net back through buffers and clock gates to its port.
@@ -53,7 +52,7 @@ foreach inst [$block getInsts] {
 # Within a stripe the walk runs east and west by turns in bands of eight
 # rows, because a strict order by height would cross the whole stripe at
 # almost every step.
-set band [expr {8 * 0.27 * $dbu}]
+set band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 proc serpentine {members} {
     global band
@@ -87,6 +86,8 @@ for {set chain 0} {$chain < $aclk_chains} {incr chain} {
 lappend chains [serpentine $flops(pclk)]
 
 # STITCH
+# The chain list gives each chain's index, clock and length, then its stages
+# from scan_in to scan_out.
 file mkdir [file dirname $scan_chain_file]
 set report [open $scan_chain_file w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {

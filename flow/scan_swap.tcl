@@ -2,8 +2,8 @@
 # Every DFFHQN becomes the SDFH of the same drive, keeping its name, so that
 # equivalence pairs it with its register. SE is tied to scan_en here and SI is
 # left for the stitch after global placement. The first stage of each
-# synchronizer stays a plain flip-flop, because its output must feed nothing
-# but the second stage.
+# synchronizer (register first of lzd_sync) stays a plain flip-flop, because
+# its output must feed nothing but the second stage.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    if {[string match "*sync*first*" $name]} {
+    if {[regexp {sync\.first(\$|$)} $name]} {
         lappend kept $name
         continue
     }
@@ -35,6 +35,9 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+if {![llength $kept]} {
+    error "scan: no synchronizer first stage found"
+}
 puts "scan: $swapped flip-flops swapped, [llength $kept] synchronizer first stages kept plain"
 foreach name $kept {
     puts "scan: kept $name"
