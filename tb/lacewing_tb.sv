@@ -922,6 +922,25 @@ module lacewing_tb;
         apb_write(REG_IRQ_STATUS, 32'h3);
         expect_register(REG_IRQ_STATUS, 32'h3, 32'h0);
         check_done_count("registers");
+
+        // DONE_COUNT past bit 12, from zero-length jobs, each of which
+        // completes long before the next PUSH crosses
+        begin
+            longint reads;
+            longint writes;
+            reads = read_requests;
+            writes = write_bursts;
+            apb_write(REG_SRC_LEN, 32'd0);
+            for (int i = 0; i < 4200; i++) begin
+                apb_write(REG_PUSH, i);
+                expected_done++;
+            end
+            wait_idle(10000.0, "4200 zero-length jobs");
+            check_done_count("4200 zero-length jobs");
+            if (read_requests != reads || write_bursts != writes)
+                fail("zero-length jobs: AXI traffic seen");
+            expect_register(REG_IRQ_STATUS, 32'h3, 32'h1);
+        end
     endtask
 
     // Chunks built here so that every copy read of an engine lands in the
