@@ -32,6 +32,8 @@ report_to place_check.txt {
 }
 
 # REPORTS
+# A copy is kept ahead of the checks, so that a failed check can be read.
+write_db $build/place.unchecked.odb
 estimate_parasitics -placement
 report_stage_timing place
 report_supply_pins place
