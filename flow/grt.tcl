@@ -5,6 +5,15 @@ read_sdc constraints/lacewing_func.sdc
 set_parasitics
 set_flow_dont_use
 
+# TEST CONTROL NETS
+# scan_en reaches all 32,000 scan flip-flops. Case analysis holds it constant,
+# so placement left it unbuffered, and the router then spent most of an hour
+# on that one net. It is buffered here as the clock tree stage does.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design
+read_sdc constraints/lacewing_func.sdc
+
 # GLOBAL ROUTE
 # Signals stay on M2 to M7. The platform's script sets the layers and the
 # track adjustment from the same variables.

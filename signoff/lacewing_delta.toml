@@ -76,3 +76,15 @@ reason = "scan chains are stitched after synthesis, so the RTL's scan ports are 
 what = "constant_output"
 names = ["rd_axi_arlen", "rd_axi_arsize", "rd_axi_arburst", "rd_axi_arid", "wr_axi_awsize", "wr_axi_awburst", "wr_axi_awid"]
 reason = "reads are always INCR bursts of two 32-byte beats and writes always INCR bursts of 32-byte beats, each port with one ID, so these AXI fields are fixed"
+
+[[allow]]
+what = "constant_output"
+names = ["rd_axi_araddr[0]", "rd_axi_araddr[1]", "rd_axi_araddr[2]", "rd_axi_araddr[3]", "rd_axi_araddr[4]", "rd_axi_araddr[5]",
+         "wr_axi_awaddr[0]", "wr_axi_awaddr[1]", "wr_axi_awaddr[2]", "wr_axi_awaddr[3]", "wr_axi_awaddr[4]",
+         "wr_axi_awlen[4]", "wr_axi_awlen[5]", "wr_axi_awlen[6]", "wr_axi_awlen[7]"]
+reason = "reads are 64-byte aligned, write bursts start on a 32-byte beat, and a write burst has at most 16 beats, so these address and length bits are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "rd_axi_rid", "rd_axi_rlast", "wr_axi_bid"]
+reason = "registers are 32-bit words, so the byte address bits are ignored; each port uses one ID and returns in order, so the IDs are not read, and the read burst's end is counted from the issued length rather than taken from rlast"
