@@ -51,10 +51,10 @@ $(B)/pdn.sig: $(B)/floorplan.sig FORCE
 	$(call signature,$< $(FLOW_COMMON) flow/pdn.tcl)
 
 $(B)/place.sig: $(B)/pdn.sig FORCE
-	$(call signature,$< $(FLOW_COMMON) flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl flow/image.tcl $(SDC))
+	$(call signature,$< $(FLOW_COMMON) flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC))
 
 $(B)/grt.sig: $(B)/place.sig FORCE
-	$(call signature,$< $(FLOW_COMMON) flow/timing.tcl flow/grt.tcl flow/image.tcl $(SDC))
+	$(call signature,$< $(FLOW_COMMON) flow/timing.tcl flow/grt.tcl $(SDC))
 
 # STAGES
 # An SDC name that matches nothing is only a warning in OpenROAD, so the log
@@ -87,7 +87,8 @@ define layout_image
 	STAGE=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(LOGS)/$(1)_image.log 2>&1
 endef
 
-$(B)/reports/%_layout.png: $(B)/%.sig | $(B)/%.odb
+# Pictures are redrawn when their database or the drawing script is newer.
+$(B)/reports/%_layout.png: $(B)/%.odb flow/image.tcl
 	$(call layout_image,$*)
 
 # CHECKS
