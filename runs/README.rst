@@ -16,5 +16,8 @@ run has a record:
 - ``place_e4.rst``: the first placement of the four-engine base.
 - ``place_e4_second.rst``: the second placement and global route, on a
   slightly larger core.
-- ``synth_keep_abc800.rst``: registers kept apart in synthesis, and ABC at
-  800 ps.
+- ``place_e4_scan.rst``: the first placement with scan flip-flops and local
+  resets, which showed the ripple adders and the unconstrained scan ports.
+- ``place_cts_timing_driven.rst``: timing-driven placement within 5% of the
+  period, global route without overflow, and the clock tree with its hold
+  misses.

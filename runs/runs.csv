@@ -11,3 +11,10 @@ fp_e6,6,362.88 x 226.8,power grid,,,,,,,,placement stopped when the count went t
 place_e4_058,4,319.68 x 199.8,placement,-136.8,-3215,-10.2,,,23073,169845,density 0.58 and 18.5 um FIFO channels; cells as placed with taps
 grt_e4_058,4,319.68 x 199.8,global route,-166.8,-8331,-10.3,0,,23073,169845,zero overflow
 place_e4_core313,4,313.2 x 195.48,placement,-174.9,-3554,-13.0,,,23060,,timing-driven; the committed flow as CI runs it; 45.5% utilization without scan
+place_e4_scan,4,313.2 x 195.48,placement,-189.4,-3303,,,,25522,,scan flip-flops and local resets; stopped on 32 unconstrained scan endpoints
+place_wl_scan,4,313.2 x 195.48,placement,-591.2,-345831,-2.7,,,26471,180467,wirelength-driven with scan; no timing repair; as CI runs it
+cts_wl_scan,4,313.2 x 195.48,clock tree,-132.5,-25315,-120.2,,,29598,,on place_wl_scan; no level balancing; 12532 hold buffers
+delta_wl,4,313.2 x 195.48,placement,-492.6,,,,,26830,183431,delta revision by wirelength in the base floorplan; 52.9% utilization
+place_td_scan,4,313.2 x 195.48,placement,-30.8,-41,-8.0,,,25532,,timing-driven with scan; 60 min
+grt_td_scan,4,313.2 x 195.48,global route,-165.7,-8949,-7.5,0,,26134,,on place_td_scan; 13 min
+cts_td_scan,4,313.2 x 195.48,clock tree,-21.7,-182,-65.8,,,28689,,on place_td_scan; levels balanced; 15374 hold buffers
