@@ -419,8 +419,18 @@ The outline follows from the four-engine netlist. Standard cells take
 flip-flops adds 0.073 um2 each, about 2,300 um2, and taps add about 200 um2.
 At 51% of the core less the macros (10,487 um2) this needs about 60,700 um2
 of core, which at 1.6:1 gives 313.2 x 195.48 um (5,800 sites by 724 rows),
-with a 1.08 um margin to the die. The clock tree and timing repair are
-expected to bring the base near 52%.
+with a 1.08 um margin to the die.
+
+On this core the base measures 50.3% after timing-driven placement and 56.5%
+after the clock tree, whose 15,374 hold buffers take most of the growth. The
+delta revision, placed by wirelength in the same floorplan, measures 52.9%
+against 52.2% for the base placed the same way, so the delta adds 1.3% of
+cell area. Carried through the clock tree as the base is, the delta would sit
+near 57.3%, so the outline that puts the final delta netlist at 56% is
+slightly larger than this core. It is not fixed yet, because the hold buffers
+follow from how the scan chains cross clock-gate branches, which is still
+being changed. The outline is fixed at RTL freeze from the routed delta
+netlist: core area less macros = delta cell area / 0.56, at 1.6:1.
 
 - The window sits in the middle, four columns of three banks flush with the
   north core edge. Columns 0 and 1, and 2 and 3, are mirrored so that their
