@@ -8,7 +8,9 @@ export HOLD_MARGIN     ?= 15
 export HOLD_CELLS      := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export TNS_END_PERCENT ?= 100
 export ROUTE_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2
-export ROUTE_REPAIR    ?= 1
+# Repair on global routes is off: the clock tree stage has repaired on
+# placement wires, and the ECO stage repairs on extracted parasitics.
+export ROUTE_REPAIR    ?= 0
 export FILL_CELLS      := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
 # The ECO reads extracted parasitics of final.odb: the flow's own, or

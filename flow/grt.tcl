@@ -12,6 +12,7 @@ set_flow_dont_use
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
+global_connect
 read_sdc constraints/lacewing_func.sdc
 
 # GLOBAL ROUTE

@@ -38,6 +38,7 @@ if {$::env(ROUTE_REPAIR)} {
     repair_hold
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
+    global_connect
     estimate_parasitics -global_routing
 }
 report_to route_global_timing.txt {
@@ -66,6 +67,9 @@ while {[check_antennas -report_file $build/reports/route_antennas.txt] && $round
     detailed_route {*}$route_args
     incr rounds
 }
+
+# A copy is kept ahead of the checks, so that a failed check can be read.
+write_db $build/route.unchecked.odb
 
 # REPORTS
 set markers 0
