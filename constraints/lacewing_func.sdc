@@ -41,9 +41,9 @@ set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 # SCAN PORTS
 # In the functional mode scan_en is low, so scan_in reaches only scan inputs
 # that no flip-flop selects, and scan_out repeats the last register of each
-# chain to no receiver. They are held to half a cycle on the clock of their
-# chain, so that each stays a registered port with a bound, and their real
-# budget is checked in the shift mode.
+# chain to no receiver. They are held to 500 ps on the clock of their chain,
+# half an aclk cycle, so that each stays a registered port with a bound, and
+# their real budget is checked in the shift mode.
 set aclk_scan_inputs {}
 set aclk_scan_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -54,7 +54,7 @@ set_input_delay {*}$aclk_outside -max 500 $aclk_scan_inputs
 set_input_delay {*}$aclk_outside -min 0 $aclk_scan_inputs
 set_output_delay {*}$aclk_outside -max 500 $aclk_scan_outputs
 set_output_delay {*}$aclk_outside -min 0 $aclk_scan_outputs
-set_input_delay {*}$pclk_outside -max 5000 [get_ports {scan_in[15]}]
+set_input_delay {*}$pclk_outside -max 500 [get_ports {scan_in[15]}]
 set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$pclk_outside -max 5000 [get_ports {scan_out[15]}]
+set_output_delay {*}$pclk_outside -max 500 [get_ports {scan_out[15]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[15]}]

@@ -88,3 +88,15 @@ reason = "reads are 64-byte aligned, write bursts start on a 32-byte beat, and a
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "rd_axi_rid", "rd_axi_rlast", "wr_axi_bid"]
 reason = "registers are 32-bit words, so the byte address bits are ignored; each port uses one ID and returns in order, so the IDs are not read, and the read burst's end is counted from the issued length rather than taken from rlast"
+
+# PORTS
+# The specification gives the scan ports a budget in the shift mode only. In
+# the functional mode they carry nothing, and the constraints hold them to
+# 500 ps on the clock of their chain.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
