@@ -56,9 +56,8 @@ report_to route_check.txt {
 }
 
 # DETAILED ROUTE
-set route_args [list -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
-    -drc_report_iter_step 10 -verbose 1]
+# The layers are those of set_routing_layers above.
+set route_args [list -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 
 set rounds 0
