@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
     }
     lassign [$inst getLocation] x y
     lappend flops($root) [list $inst $x $y]
+    set branch([$inst getName]) [[[$inst findITerm CLK] getNet] getName]
 }
 
 # CHAIN ORDER
@@ -75,15 +76,41 @@ proc serpentine {members} {
     return $order
 }
 
+# Within a stripe the registers of one clock branch (the free clock or one
+# clock gate's output) are walked together, branch after branch from south
+# to north. A chain then crosses between branches, whose clocks arrive up to
+# 150 ps apart, only a few times, where a walk by place alone crossed at
+# almost every step and each crossing needed hold buffers.
+proc branch_walk {members} {
+    global branch
+    set groups {}
+    foreach member $members {
+        dict lappend groups $branch([[lindex $member 0] getName]) $member
+    }
+    set ordered {}
+    dict for {net group} $groups {
+        set sum 0
+        foreach member $group {
+            set sum [expr {$sum + [lindex $member 2]}]
+        }
+        lappend ordered [list [expr {$sum / [llength $group]}] $group]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 $ordered] {
+        lappend order {*}[serpentine [lindex $entry 1]]
+    }
+    return $order
+}
+
 set chains {}
 set by_x [lsort -integer -index 1 $flops(aclk)]
 set count [llength $by_x]
 for {set chain 0} {$chain < $aclk_chains} {incr chain} {
     set first [expr {$chain * $count / $aclk_chains}]
     set last [expr {($chain + 1) * $count / $aclk_chains - 1}]
-    lappend chains [serpentine [lrange $by_x $first $last]]
+    lappend chains [branch_walk [lrange $by_x $first $last]]
 }
-lappend chains [serpentine $flops(pclk)]
+lappend chains [branch_walk $flops(pclk)]
 
 # STITCH
 # The chain list gives each chain's index, clock and length, then its stages
