@@ -56,6 +56,7 @@ foreach net [$block getNets] {
 
 # REPAIR
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 repair_hold
 
