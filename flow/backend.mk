@@ -12,6 +12,7 @@ export ROUTE_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 # placement wires, and the ECO stage repairs on extracted parasitics.
 export ROUTE_REPAIR    ?= 0
 export FILL_CELLS      := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export ROUTE_THREADS   ?= 8
 
 # The ECO reads extracted parasitics of final.odb: the flow's own, or
 # signoff's parasitics/CORNER.spef. The hand-off views and the GDS come from
@@ -22,7 +23,8 @@ export HANDOFF         ?= final
 export VIEW_CORNERS    := SS TT FF
 
 cts_SETTINGS := CTS_BUFFER MACRO_CLOCK_REACH SETUP_MARGIN HOLD_MARGIN HOLD_CELLS TNS_END_PERCENT
-route_SETTINGS := ROUTE_LAYER_ADJUSTMENT ROUTE_REPAIR SETUP_MARGIN HOLD_MARGIN HOLD_CELLS TNS_END_PERCENT
+groute_SETTINGS := ROUTE_LAYER_ADJUSTMENT ROUTE_REPAIR SETUP_MARGIN HOLD_MARGIN HOLD_CELLS TNS_END_PERCENT
+route_SETTINGS := ROUTE_THREADS
 final_SETTINGS := FILL_CELLS
 eco_SETTINGS := ECO_SPEF_SLOW ECO_SPEF_FAST SETUP_MARGIN HOLD_MARGIN HOLD_CELLS TNS_END_PERCENT FILL_CELLS
 gds_SETTINGS := HANDOFF
@@ -33,8 +35,9 @@ VIEWS := $(B)/views
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lacewing_$(corner).lib $(VIEWS)/lacewing_$(corner).spef) \
 	$(VIEWS)/lacewing.lef $(VIEWS)/lacewing.v $(VIEWS)/lacewing_func.sdc $(VIEWS)/lacewing_shift.sdc
 
-.PHONY: cts route finish gds views eco final-image
+.PHONY: cts groute route finish gds views eco final-image
 cts: $(B)/cts.odb
+groute: $(B)/groute.odb
 route: $(B)/route.odb
 finish: $(B)/final.odb
 gds: $(B)/$(HANDOFF).gds
@@ -46,7 +49,10 @@ final-image: $(B)/reports/final_layout.png
 $(B)/cts.sig: $(B)/place.sig FORCE
 	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/cts.tcl $(SDC))
 
-$(B)/route.sig: $(B)/cts.sig FORCE
+$(B)/groute.sig: $(B)/cts.sig FORCE
+	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/groute.tcl $(SDC))
+
+$(B)/route.sig: $(B)/groute.sig FORCE
 	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/route.tcl $(SDC))
 
 $(B)/final.sig: $(B)/route.sig FORCE
@@ -73,7 +79,10 @@ endef
 $(B)/cts.odb: $(B)/cts.sig | $(B)/place.odb
 	$(call backend_stage,cts)
 
-$(B)/route.odb: $(B)/route.sig | $(B)/cts.odb
+$(B)/groute.odb: $(B)/groute.sig | $(B)/cts.odb
+	$(call backend_stage,groute)
+
+$(B)/route.odb: $(B)/route.sig | $(B)/groute.odb
 	$(call backend_stage,route)
 
 $(B)/final.odb: $(B)/final.sig | $(B)/route.odb

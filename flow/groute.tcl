@@ -1,0 +1,60 @@
+source flow/common.tcl
+source flow/scenes.tcl
+source flow/timing.tcl
+read_fast_libraries
+read_db $build/cts.odb
+define_flow_scenes {func shift}
+set_parasitics
+set_flow_dont_use
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_mode_sdc func
+read_mode_sdc shift
+
+# GLOBAL ROUTE
+# Lower layers keep more of their tracks free than the platform's flat 0.25,
+# because M2 and M3 carry the pin access that detailed routing spends most
+# of its time on.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+report_to route_global.txt {
+    global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
+}
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_to route_before_repair.txt {
+    report_scene_slacks
+}
+if {$::env(ROUTE_REPAIR)} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+    repair_hold
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
+    global_connect
+    estimate_parasitics -global_routing
+}
+report_to route_global_timing.txt {
+    report_scene_slacks
+    puts ""
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# ANTENNAS
+# The technology LEF states no antenna rules, so this normally finds nothing.
+# The library has no diode, so any repair uses jumpers.
+repair_antennas -jumper_only -iterations 3
+report_to route_check.txt {
+    check_placement -verbose
+}
+
+# The routing guides are kept in the database, so detailed routing can start
+# again from here.
+write_stage groute
