@@ -21,3 +21,5 @@ run has a record:
 - ``place_cts_timing_driven.rst``: timing-driven placement within 5% of the
   period, global route without overflow, and the clock tree with its hold
   misses.
+- ``route_base_first.rst``: global route after the clock tree without
+  overflow, and a detailed route that ran out of memory.
