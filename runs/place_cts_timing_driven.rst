@@ -86,3 +86,22 @@ Next
 - Buffer the data clock gates' inputs, or split the gates per engine half.
 - Break the command unit's loop (the byte window as a shift register rather
   than a select by index).
+
+Chains by clock branch
+----------------------
+
+The stitch was then changed to walk each stripe branch by branch (367
+crossings between a free and a gated branch instead of 8,639, counted on the
+wirelength placement). A clock tree on that placement, before hold repair
+(``cts_tree.txt``), gave::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_fast         109.0     -128.0          0.0    -209241.6
+    shift_fast        553.2     -121.3          0.0     -18965.8
+
+against -232,779 and -15,880 ps of hold TNS on this run before repair. The
+crossings of the chains were therefore not the main cause. Most misses lie on
+functional paths from registers on the free clock to registers behind a
+gate, whose clock arrives up to 220 ps later (``engine[2].copy_engine.active``
+at 421.6 ps against the gate's clock pin at 202.5 ps).
+
