@@ -80,7 +80,7 @@ proc serpentine {members} {
 # clock gate's output) are walked together, branch after branch from south
 # to north. A chain then crosses between branches, whose clocks arrive up to
 # 150 ps apart, only a few times, where a walk by place alone crossed at
-# almost every step and each crossing needed hold buffers.
+# almost every step and put that skew on thousands of shift paths.
 proc branch_walk {members} {
     global branch
     set groups {}
