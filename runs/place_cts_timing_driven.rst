@@ -99,9 +99,23 @@ wirelength placement). A clock tree on that placement, before hold repair
     func_fast         109.0     -128.0          0.0    -209241.6
     shift_fast        553.2     -121.3          0.0     -18965.8
 
-against -232,779 and -15,880 ps of hold TNS on this run before repair. The
-crossings of the chains were therefore not the main cause. Most misses lie on
-functional paths from registers on the free clock to registers behind a
-gate, whose clock arrives up to 220 ps later (``engine[2].copy_engine.active``
-at 421.6 ps against the gate's clock pin at 202.5 ps).
+against -232,779 and -15,880 ps of hold TNS on this run before repair, so
+most misses before repair lie on functional paths from registers on the free
+clock to registers behind a gate, whose clock arrives up to 220 ps later
+(``engine[2].copy_engine.active`` at 421.6 ps against the gate's clock pin at
+202.5 ps). After repair (``cts_summary.txt``) the difference is large:
+
+=====================  ===================  ======================
+Figure                 This run             Chains by branch
+                       (timing-driven)      (wirelength placement)
+=====================  ===================  ======================
+Hold buffers           15,374               10,068
+Hold WNS at FF (ps)    -65.8                -57.3
+Hold TNS at FF (ps)    -11,250              -513
+Setup WNS at SS (ps)   -21.7                -134.3
+=====================  ===================  ======================
+
+The misses that repair could not mend were at the scan inputs where chains
+crossed branches, and with fewer crossings it converges. The setup figure of
+the second column follows from its placement by wirelength.
 

@@ -19,3 +19,4 @@ place_td_scan,4,313.2 x 195.48,placement,-30.8,-41,-8.0,,,25532,,timing-driven w
 grt_td_scan,4,313.2 x 195.48,global route,-165.7,-8949,-7.5,0,,26134,,on place_td_scan; 13 min
 cts_td_scan,4,313.2 x 195.48,clock tree,-21.7,-182,-65.8,,,28689,,on place_td_scan; levels balanced; 15374 hold buffers
 route_base_first,4,313.2 x 195.48,global route,-135.3,-16602,-101.3,0,,,,after the clock tree; detailed route stopped by memory at 30% of its first pass on 13 threads
+cts_wl_branch,4,313.2 x 195.48,clock tree,-134.3,-23455,-57.3,,,29103,,wirelength placement with chains by clock branch; levels balanced; 10068 hold buffers; hold TNS -513 ps
