@@ -106,10 +106,11 @@ ci:
 
 # The whole sign-off: every stage to GDS and the views, the command, then the
 # project's own checks on the final database. Each check runs whatever the
-# others give, and any failure fails the target.
+# others give, and any failure fails the target. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 signoff: $(B)/final.odb $(B)/final.gds $(B)/reports/final_layout.png views
 	@status=0; \
-	signoff run signoff/lacewing.toml -j $(THREADS) --out build/signoff-lacewing || status=1; \
+	signoff run signoff/lacewing.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-lacewing || status=1; \
 	CHECK_DB=$(B)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(B)/final.odb || status=1; \
 	$(MAKE) fourstate || status=1; \

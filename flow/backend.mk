@@ -12,7 +12,7 @@ export ROUTE_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 # placement wires, and the ECO stage repairs on extracted parasitics.
 export ROUTE_REPAIR    ?= 0
 export FILL_CELLS      := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-export ROUTE_THREADS   ?= 8
+export ROUTE_THREADS   ?= 12
 
 # The ECO reads extracted parasitics of final.odb: the flow's own, or
 # signoff's parasitics/CORNER.spef. The hand-off views and the GDS come from

@@ -11,8 +11,10 @@ read_mode_sdc shift
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The router holds about 3.6 GB a thread at this size: 13 threads ran out of
-# the machine's 48 GB at 30% of the first pass.
+# The router's memory grows with the share of the first pass done, not with
+# the thread count: at 6 threads it held 20 GB at 10%, 34 GB at 20% and about
+# 43 GB from 30% on, against 47 GB at 30% on 13 threads. On a 48 GB machine
+# it needs swap (runs/route_memory.rst).
 set_thread_count $::env(ROUTE_THREADS)
 
 # DETAILED ROUTE

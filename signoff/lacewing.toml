@@ -1,5 +1,9 @@
 include = "signoff/lacewing.limits.toml"
 design = "design.json"
+# The flat base holds about 200,000 cells, four times the plan, and its
+# logic proof alone took 42 minutes on the clock-tree database, so every
+# tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/lacewing/synth.v"

@@ -1,5 +1,7 @@
 include = "signoff/lacewing.limits.toml"
 design = "eco/delta.json"
+# As for the base: about 200,000 flat cells, so three times the usual time.
+patience = 3
 
 [files]
 synth = "build/delta/synth.v"

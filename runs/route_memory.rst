@@ -1,0 +1,58 @@
+Memory of the detailed router on the base
+=========================================
+
+The first detailed route (``runs/route_base_first.rst``) was killed by the
+kernel at 47 GB, 30% into its first pass on 13 threads. Its comment put that
+at 3.6 GB a thread. This run tested that reading: the same clock-tree
+database (timing-driven placement with the chains by place), global routing
+with ``flow/groute.tcl`` and detailed routing with ``flow/route.tcl`` on 6
+threads, first under a 36 GB address-space limit, then with an 80 GB swap
+file on the machine's disk.
+
+Global route
+------------
+
+The same congestion and timing as the first run, to the digit (the
+database and settings were the same)::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow        -135.3      -91.7     -16601.9      -4309.4
+    func_fast         113.0     -101.3          0.0     -24083.3
+
+Detailed route, first pass
+--------------------------
+
+Pin access took 10 min 20 s on 6 threads. The router's own memory lines
+(``route.log``), 6 threads against 13::
+
+    share of pass   6 threads          13 threads
+    start           6.2 GB             9.9 GB
+    10%             20.6 GB (2:44)     25.2 GB (1:48)
+    20%             34.4 GB (5:31)     39.4 GB (3:29)
+    30%             42.4 GB (8:25)     47.2 GB (6:09), killed
+    40%             42.4 GB (12:00)
+    50%             43.1 GB (16:10)
+
+Under the 36 GB limit the 6-thread run stopped at 20% with
+``Error: out of memory``. With the swap file it passed 30% and held about
+43 GB from there to 50%, with 4 GB in swap; it was stopped at 50% to free
+the machine for the route of the current placement.
+
+Diagnosis
+---------
+
+- The memory follows the share of the first pass done, not the thread
+  count: halving the threads saved 4 to 5 GB. The router needs about 43 GB
+  for this 200,000-cell flat block, which the 48 GB machine holds only with
+  the other programs closed and a swap file beside it.
+- The block's size is the cause: it has about four times the cells of the
+  plan (``signoff/pending``, ``lacewing:size``).
+
+What followed
+-------------
+
+- ``ROUTE_THREADS`` is 12: threads cost little memory and the pass time
+  falls with them.
+- Detailed routing runs alone on the machine, with a swap file of 80 GB
+  (``fallocate``, ``mkswap``, ``swapon``). The README lists this among the
+  needs of the flow.
