@@ -421,16 +421,27 @@ At 51% of the core less the macros (10,487 um2) this needs about 60,700 um2
 of core, which at 1.6:1 gives 313.2 x 195.48 um (5,800 sites by 724 rows),
 with a 1.08 um margin to the die.
 
-On this core the base measures 50.3% after timing-driven placement and 56.5%
-after the clock tree, whose 15,374 hold buffers take most of the growth. The
-delta revision, placed by wirelength in the same floorplan, measures 52.9%
-against 52.2% for the base placed the same way, so the delta adds 1.3% of
-cell area. Carried through the clock tree as the base is, the delta would sit
-near 57.3%, so the outline that puts the final delta netlist at 56% is
-slightly larger than this core. It is not fixed yet, because the hold buffers
-follow from how the scan chains cross clock-gate branches, which is still
-being changed. The outline is fixed at RTL freeze from the routed delta
-netlist: core area less macros = delta cell area / 0.56, at 1.6:1.
+On this core the base measures 50.3% after timing-driven placement and
+55.6% after the clock tree and hold repair (28,220 um2 of standard cells,
+10,755 hold buffers, with the chains stitched branch by branch of the clock
+tree). The delta revision, placed by wirelength in the same floorplan,
+measures 26,830 um2 against 26,475 um2 for the base placed the same way, so
+the delta adds 1.34% of cell area.
+
+The outline follows from core area less macros = delta cell area / 0.56, at
+1.6:1. The delta has not been carried through the clock tree, so its area
+there is the base's scaled by the placed ratio: 28,220 x 1.0134 = 28,600
+um2. That needs 51,070 um2 of free core, or 61,560 um2 of core: 313.85 x
+196.02 um (5,812 sites by 726 rows). The core in use, 313.2 x 195.48 um
+(61,224 um2), puts the delta at an estimated 56.4%. The two differ by 0.5%
+of core area, 12 sites and 2 rows. The outline is frozen at the core in
+use, 313.2 x 195.48 um, and the die, 315.36 x 197.64 um, which both
+revisions' floorplans take from the same settings: the 0.4 point above the
+target is less than the spread among the base's own clock-tree runs on
+this core (55.6%, 56.5% and 57.4% for three placements of the same
+netlist), and the routed base was laid out on this core. Routing
+repair will add area to both revisions, which no run has measured yet; the
+delta's final utilization is measured once it is routed.
 
 - The window sits in the middle, four columns of three banks flush with the
   north core edge. Columns 0 and 1, and 2 and 3, are mirrored so that their

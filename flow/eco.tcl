@@ -108,8 +108,12 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
 # DETAILED ROUTE
-set route_args [list -bottom_routing_layer M1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $build/reports/eco_drc.rpt -verbose 1]
+# The router takes its layers from set_routing_layers; this OpenROAD refuses
+# its own layer options (DRT-0509).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_thread_count $::env(ROUTE_THREADS)
+set route_args [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas -report_file $build/reports/eco_antennas.txt] && $rounds < 3} {

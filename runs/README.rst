@@ -23,3 +23,10 @@ run has a record:
   misses.
 - ``route_base_first.rst``: global route after the clock tree without
   overflow, and a detailed route that ran out of memory.
+- ``route_memory.rst``: the detailed router's memory against its progress
+  and thread count, which set 12 threads and a swap file.
+- ``rtl_check.rst``: the failing logic check of the netlist against the
+  RTL, and the register-name experiment that ruled names out.
+- ``base_full_pass.rst``: the base from timing-driven placement with the
+  chains by clock branch through the clock tree, routing, GDS and the whole
+  sign-off run.

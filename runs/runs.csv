@@ -20,3 +20,7 @@ grt_td_scan,4,313.2 x 195.48,global route,-165.7,-8949,-7.5,0,,26134,,on place_t
 cts_td_scan,4,313.2 x 195.48,clock tree,-21.7,-182,-65.8,,,28689,,on place_td_scan; levels balanced; 15374 hold buffers
 route_base_first,4,313.2 x 195.48,global route,-135.3,-16602,-101.3,0,,,,after the clock tree; detailed route stopped by memory at 30% of its first pass on 13 threads
 cts_wl_branch,4,313.2 x 195.48,clock tree,-134.3,-23455,-57.3,,,29103,,wirelength placement with chains by clock branch; levels balanced; 10068 hold buffers; hold TNS -513 ps
+place_td_branch,4,313.2 x 195.48,placement,-30.5,-40,-8.0,,,25534,169914,timing-driven with chains by clock branch; 48 min on 8 threads
+cts_td_branch,4,313.2 x 195.48,clock tree,-16.6,-187,-42.5,,,28220,,on place_td_branch; 10755 hold buffers; hold TNS -236 ps at FF; 55.6% utilization
+groute_td_branch,4,313.2 x 195.48,global route,-186.8,-42237,-76.4,0,,,,on cts_td_branch; 1.73 m; 813 slew misses
+rtl_names,4,,synthesis,,,,,,,178936,register names kept to the flip-flop mapping; rtl check still fails (runs/rtl_check.rst)
