@@ -53,5 +53,8 @@ for cell in streamed.each_cell():
 if errors:
     sys.exit("gds: " + "; ".join(errors))
 
-streamed.write(out_gds)
+# The output goes to a temporary name first, whose ending names no format.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+streamed.write(out_gds, save_options)
 print(f"gds: {streamed.cells()} cells written to {out_gds}")

@@ -14,6 +14,15 @@ proc save_views {} {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
     save_image -width 900 $build/reports/${stage}_layout.png
 
+    if {$stage in {final eco}} {
+        gui::set_display_controls "Heat Maps/Placement Density" visible false
+        gui::set_display_controls "Shape Types/Routing/*" visible true
+        gui::set_display_controls "Nets/*" visible true
+        gui::set_display_controls "Nets/Power" visible false
+        gui::set_display_controls "Nets/Ground" visible false
+        save_image -width 900 $build/reports/${stage}_routing.png
+    }
+
     if {$stage eq "grt"} {
         gui::set_display_controls "Heat Maps/Placement Density" visible false
         gui::set_display_controls "Heat Maps/Routing Congestion" visible true

@@ -10,13 +10,14 @@ source flow/scenes.tcl
 # Each corner's views come from a session of their own. With several corners
 # loaded, the fast model took the slow clock-to-output, which hides hold
 # misses at the top.
-set libraries {}
 foreach group {AO INVBUF OA SIMPLE SEQ} {
-    lappend libraries [read_liberty [lindex [glob $kit/lib/NLDM/asap7sc7p5t_${group}_LVT_${corner}_nldm_*] 0]]
+    read_liberty [lindex [glob $kit/lib/NLDM/asap7sc7p5t_${group}_LVT_${corner}_nldm_*] 0]
 }
 foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
-    lappend libraries [read_liberty $kit/lib/NLDM/$macro.lib]
+    read_liberty $kit/lib/NLDM/$macro.lib
 }
+# read_liberty returns no library object, so the names come from get_libs.
+set library_names [lmap library [get_libs *] {get_name $library}]
 read_db $build/$::env(HANDOFF).odb
 
 # PARASITICS
@@ -28,7 +29,7 @@ write_spef $views/lacewing_$corner.spef
 set modes {model func shift}
 foreach mode $modes {
     set_mode $mode
-    define_scene $mode -mode $mode -liberty [lmap library $libraries {get_name $library}]
+    define_scene $mode -mode $mode -liberty $library_names
 }
 
 # The model's mode is the functional one without the ports' driving cells:

@@ -69,5 +69,82 @@ placement inserted. Repair on global routes is off in the flow
 Detailed route
 --------------
 
-First pass: 34 min on 12 threads, 58,110 violations, 47 GB resident and
-up to 37 GB in swap.
+3 h 1 min on 12 threads (30 h of CPU), 47.7 GB at the peak and up to
+37 GB in swap. Markers after each pass, from the log while it ran and from
+the router's reports every tenth pass::
+
+    pass 0   58,110    34 min
+    pass 1   17,256    about 42 min
+    pass 2    4,882    27 min
+    pass 10       8
+    passes 20, 30, 40, 50, 60 and the last: 8
+
+The router's log itself was lost: a routing stage started by mistake in
+its place (a thread count given on the command line is part of the
+routing stage's signature) truncated it before it was stopped. The figures
+below come from the reports, which it left in place.
+
+From the tenth pass on the router spent 54 minutes on eight markers it
+could not clear, all of one kind (``route_drc.rpt``)::
+
+    violation type: Metal Spacing
+        srcs: inst:window.bank\[10\].sram.macro net:window.bank\[6\].port.sram_rdata\[0\]
+        bbox = (174.3560, 112.5600) - (174.3800, 112.6080) on Layer M4
+
+Each is the M4 pin of read-data bit 0 on the bottom edge of a bank in the
+second or third row against the obstruction of the bank below it: the
+floorplan stacked the bank rows with no gap, so the pin touches the next
+macro. Two row boundaries in four columns give the eight. The floorplan now
+stands the rows 0.48 um apart (``BANK_GAP``), which needs the whole back
+end again.
+
+No antenna violations; 1,340,793 um of wire (M2 17%, M3 32%, M4 24%, M5
+12%, M6 10%, M7 2%) and 2,120,835 vias (``route_summary.txt``,
+``route_check.txt``).
+
+Fill, final database and parasitics
+-----------------------------------
+
+``make finish``: 712,148 fillers, both supply grids in one piece, no
+unconnected supply pin, 63% of the core area with fill counted aside
+(38,707 um2 with the macros). Timing on the flow's own extraction
+(``final_timing_summary.txt``)::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow        -252.5      -36.7     -24190.7       -466.2
+    func_fast         122.0      -65.5          0.0      -6223.2
+    shift_slow        176.3       12.9          0.0          0.0
+    shift_fast        537.2      -39.0          0.0      -1046.1
+
+The worst setup paths run from a bank port's slot head flip-flop to the
+engine return registers of the other bank channel, 7 levels. On the worst
+(-252.5 ps) a BUFx5 from placement drives 27 loads and 59 fF, and its wire
+to the next gate adds 149 ps with a 461 ps slew at the far end; an OAI21x1
+then drives 28 fF with a 425 ps slew, and a BUFx3 at the end drives 53 fF
+over a 148 ps wire. Slew and capacitance misses on long wires, which repair
+on global routes was to leave to the ECO, set these paths.
+
+GDS and views
+-------------
+
+``make gds`` streamed 110 cells (the SRAM abstracts stay empty, as the kit
+has no layout for them) in under a minute. The first attempt failed: the
+temporary output name had no ending that names a format, so the script
+now names GDS2 itself. ``make views`` wrote the abstract, the netlist, the
+constraints of each mode and Liberty and SPEF at SS, TT and FF, each corner
+in a session of its own. The first attempt failed on ``read_liberty``,
+which returns no library object in this OpenROAD, so the script takes the
+names from ``get_libs``.
+
+.. image:: base_full_pass_routing.png
+   :width: 600
+
+The routed base (``make final-image``), signal and clock wires without the
+supply grid: horizontal wires cross the bank columns, and dense vertical
+bundles fill the two bank-port channels and run down to the write side at
+the south edge; the engines' FIFOs stand at the west and east edges.
+
+.. image:: base_full_pass_density.png
+   :width: 600
+
+Cell density of the same layout.
