@@ -350,8 +350,15 @@ foreach net [$block getNets] {
         continue
     }
     incr wired
-    foreach shape [$wire getShapes] {
-        set layer [[$shape getTechLayer] getName]
+    # dbWire has no shape list here, so its layers come from the decoder.
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set tech_layer [$decoder getLayer]
+        if {$tech_layer eq "NULL"} {
+            continue
+        }
+        set layer [$tech_layer getName]
         if {[regexp {^M(\d+)$} $layer -> level] && $level > $signal_levels} {
             lappend bad "[$net getName] wired on $layer"
             break
