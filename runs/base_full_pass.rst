@@ -148,3 +148,70 @@ the south edge; the engines' FIFOs stand at the west and east edges.
    :width: 600
 
 Cell density of the same layout.
+
+The whole sign-off run
+----------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on the finished base
+(``final.odb`` and ``final.gds`` above), signoff 1.6d with ``patience = 3``:
+2 h 20 min, verdict ``SIGNOFF FAIL`` (21 passed; failed: rtl, routing, ir,
+slack, clocks, electrical; open: size). Each group reached a verdict::
+
+    PASS  lock         2 of 2          PASS  mutants      2 of 2
+    PASS  design       14 of 14        PASS  drc          3 of 3
+    OPEN  size         1 of 2          PASS  crossings    7 of 7
+    PASS  structure    7 of 7          PASS  lvs          7 of 7
+    PASS  equiv        6 of 6          PASS  macros       15 of 15
+    PASS  bench        16 of 16        FAIL  rtl          4 of 6
+    PASS  coverage     3 of 3          PASS  power        4 of 4
+    PASS  grid         7 of 7          FAIL  electrical   6 of 13
+    PASS  gatesim      24 of 24        PASS  parasitics   3 of 3
+    PASS  placement    4 of 4          FAIL  slack        34 of 42
+    PASS  corners      11 of 11        FAIL  ir           0 of 2
+    PASS  exceptions   3 of 3          FAIL  clocks       11 of 16
+    PASS  constrained  19 of 19        PASS  sdc          23 of 23
+    FAIL  routing      4 of 5          PASS  goals        1 of 1
+    N/A   rebuilt, frozen, antenna (the kit has no antenna rules), levels,
+          faults, record (15 figures written to runs/signoff.csv)
+
+The misses, each a row of ``signoff/pending``::
+
+    rtl         4590 of 32031 registers' next states differ from the RTL; 1 of 2060
+                macro inputs (engine[1].copy_engine.literal_memory.macro/ren_in);
+                158 RTL and 127 netlist registers without a partner
+    routing     rules/Metal_Spacing/M4: the 8 bank-abutment markers of the router
+    ir          drop/VDD 3.73% (26.1 mV), drop/VSS 3.56% (24.9 mV), at most 3%, both at
+                engine[0].copy_engine.command_memory.macro (33.61, 182.448);
+                static, over the 15 M9 pin shapes of each net
+    slack       setup func SS -252.5 ps, 467 of 65,639 endpoints, -24.35 ns in all
+                setup func TT -3.8 ps, 2 endpoints
+                hold  SS -36.7 ps (27 endpoints), TT -41.5 ps (115), FF -65.5 ps (398,
+                -6.1 ns), the same in shift; the worst FF hold path runs from a bank
+                port's write entry into the bank's write data
+    clocks      slew at TT 196.1 ps against 60 ps on 512 of 32,008 clock pins (func
+                and shift); port_skew at SS 58.6 ps, TT 55.5 ps, FF 54.6 ps against
+                50 ps at engine[0].copy_engine.execute.bypass[320]
+    electrical  slew at SS 1,082 pins over, worst 635 ps against 320 ps (TT 643,
+                FF 633, the same in shift); port_buffers: 13 ports meet logic with
+                no buffer (apb_penable, apb_psel, apb_pwdata[26], ...)
+
+Passed with notes worth keeping: ``drc`` ran the kit's deck on 128 of the
+die's 640 windows (the SRAMs are black boxes taken as their LEF pins, and
+62,948 markers in 18 rules that stock blocks also break are not judged);
+``lvs`` traced the GDS's metal and vias to the cells' pins, as ASAP7 has no
+LVS deck; ``power`` gives 177.3 mW from a zero-delay activity run, with the
+SRAMs' power only what Liberty and the limits state; ``mutants`` kept the
+three known survivors.
+
+Figures recorded (``runs/signoff.csv``): 179,060 cells synthesized,
+62,328 um2 die, 27,981 um2 of cells, 1.3408 m of wire, 177.31 mW,
+setup -252.5 ps, hold -65.5 ps, 132,120 timed endpoints.
+
+The project's own checks in the same target:
+
+- Floorplan check on ``final.odb``: every verdict passes but the placed
+  cell count (187,842 against 46,000, listed as open): utilization 55.6%,
+  outline 315.36 x 197.64 um (1.596), pin sides and order, no SLVT cell,
+  signals on M1 to M7 on all 188,068 wired nets, 31,999 scan flip-flops all
+  on a chain. Its first attempt in the target crashed on the routed wires
+  and was run again by hand after the fix (``tests/README.rst``).
