@@ -106,8 +106,8 @@ Fill, final database and parasitics
 -----------------------------------
 
 ``make finish``: 712,148 fillers, both supply grids in one piece, no
-unconnected supply pin, 63% of the core area with fill counted aside
-(38,707 um2 with the macros). Timing on the flow's own extraction
+unconnected supply pin; OpenROAD counts 38,707 um2 of cells and macros
+without fill, 63% of its core area. Timing on the flow's own extraction
 (``final_timing_summary.txt``)::
 
     scene             setup       hold    setup_tns     hold_tns

@@ -27,5 +27,5 @@ rtl_names,4,,synthesis,,,,,,,178936,register names kept to the flip-flop mapping
 route_td_branch,4,313.2 x 195.48,detailed route,-252.5,-24191,-65.5,,8,27981,187842,on groute_td_branch; 3 h on 12 threads; 8 M4 markers at bank abutments; timing on the flow's extraction after fill
 signoff_base_first,4,313.2 x 195.48,sign-off,-252.5,-24350,-65.5,,8,27981,187842,whole run on route_td_branch: SIGNOFF FAIL; rtl routing ir slack clocks electrical failed; IR 3.73% VDD
 place_gap,4,313.2 x 195.48,placement,-15.6,-38,-7.5,,,,,bank rows 0.48 um apart; timing-driven; 21.6 um mesh; no port buffers
-cts_gap,4,313.2 x 195.48,clock tree,-21.8,-118,-54.8,,,,,on place_gap; 10282 hold buffers; 63% with fill aside
+cts_gap,4,313.2 x 195.48,clock tree,-21.8,-118,-54.8,,,,,on place_gap; 10282 hold buffers; 196016 instances
 groute_gap,4,313.2 x 195.48,global route,-116.7,-24465,-47.3,0,,,,on cts_gap; no repair on global routes
