@@ -215,3 +215,11 @@ The project's own checks in the same target:
   signals on M1 to M7 on all 188,068 wired nets, 31,999 scan flip-flops all
   on a chain. Its first attempt in the target crashed on the routed wires
   and was run again by hand after the fix (``tests/README.rst``).
+- Scan shift simulation of the final netlist (``make scan-shift`` on
+  ``final.odb``): ``SCAN PASS: 16 chains, 2192 cycles``; 15 aclk chains of
+  2,127 and 2,128 stages and the pclk chain of 84, no wrong bit at any
+  ``scan_out`` and no stage error.
+- Four-state reset simulation (``make fourstate``): ``FOURSTATE PASS``.
+
+The target itself ended with an error, as it must with a failing sign-off
+verdict and the crashed floorplan check.
