@@ -26,6 +26,7 @@ export CORE_HEIGHT     ?= 195.48
 export CORE_MARGIN     := 1.08
 export MACRO_HALO      := 2.0
 export BANK_CHANNEL    := 20.0
+export BANK_GAP        := 0.48
 export FIFO_CHANNEL    := 20.0
 export MOUTH_DEPTH     := 4.0
 export TAP_CELL_NAME   := TAPCELL_ASAP7_75t_L

@@ -61,9 +61,13 @@ set row_gap [expr {14.0 + 2 * $halo}]
 # WINDOW
 # Bank b sits in column b mod 4 and row b div 4, counted from the north edge.
 # Columns 0 and 1, and 2 and 3, face each other across a channel that holds
-# their bank ports; columns 1 and 2 stand back to back.
+# their bank ports; columns 1 and 2 stand back to back. Rows stand BANK_GAP
+# apart: the lowest read-data pin sits on the bank's bottom edge, and with
+# rows abutting its M4 shape met the obstruction of the bank below, one
+# metal-spacing marker per abutment that the router could not clear.
 set bank_width 16.72
 set bank_height 42.0
+set bank_pitch [on_track [expr {$bank_height + $::env(BANK_GAP)}] up]
 set channel $::env(BANK_CHANNEL)
 set window_width [expr {4 * $bank_width + 2 * $channel}]
 set window_left [on_site [expr {$core_left + ($core_width - $window_width) / 2}]]
@@ -82,10 +86,10 @@ foreach inst $banks {
     set bank [index_in $inst {bank\\?\[(\d+)\\?\]}]
     set column [expr {$bank % 4}]
     set row [expr {$bank / 4}]
-    put_macro $inst [lindex $column_x $column] [expr {$window_top - $row * $bank_height}] \
+    put_macro $inst [lindex $column_x $column] [expr {$window_top - $row * $bank_pitch}] \
         [lindex $column_orientation $column]
 }
-set window_bottom [expr {$window_top - 2 * $bank_height}]
+set window_bottom [expr {$window_top - 2 * $bank_pitch}]
 if {$window_bottom - $core_bottom < $row_gap} {
     error "drain band of [expr {$window_bottom - $core_bottom}] um under the window"
 }
