@@ -8,9 +8,10 @@ export HOLD_MARGIN     ?= 15
 export HOLD_CELLS      := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export TNS_END_PERCENT ?= 100
 export ROUTE_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2
-# Repair on global routes is off: the clock tree stage has repaired on
-# placement wires, and the ECO stage repairs on extracted parasitics.
-export ROUTE_REPAIR    ?= 0
+# Repair on global routes: with it off, the routed base kept 1,082 slew
+# misses up to 635 ps on long wires that placement's estimate had not seen,
+# and they set its worst setup paths.
+export ROUTE_REPAIR    ?= 1
 export FILL_CELLS      := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export ROUTE_THREADS   ?= 12
 

@@ -18,6 +18,13 @@ global_placement {*}$placement_args
 set scan_chain_file $build/reports/scan_chains.txt
 source flow/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every data port gets a buffer of its own next to its pin, so that the
+# port's load and drive are one cell's whatever logic lies behind it. The
+# base without them had 13 input ports straight on logic gates. Clock ports
+# are left to the clock tree.
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
