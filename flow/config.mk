@@ -35,7 +35,7 @@ export MACRO_ROWS_HALO_Y := $(MACRO_HALO)
 
 # POWER GRID
 export STRAP_PITCH     := 5.4
-export MESH_PITCH      := 21.6
+export MESH_PITCH      := 10.8
 
 # PLACEMENT
 export PLACE_DENSITY   ?= 0.60

@@ -10,7 +10,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6 at the platform's pitch, and a mesh
 # on M8 and M9 whose M9 straps are the block's supply pins. M7 carries only
-# the bridges from M6 to M8, at the mesh pitch.
+# the bridges from M6 to M8, at the mesh pitch. At a 21.6 um mesh the
+# static drop reached 3.7% of VDD and 3.6% of VSS at the north-west command
+# FIFO against 3%, so the mesh stands at half that pitch: the current of a
+# macro runs half as far along the M6 straps to a bridge.
 set strap_pitch $::env(STRAP_PITCH)
 set mesh_pitch $::env(MESH_PITCH)
 define_pdn_grid -name core -voltage_domains CORE -pins M9
