@@ -29,3 +29,4 @@ signoff_base_first,4,313.2 x 195.48,sign-off,-252.5,-24350,-65.5,,8,27981,187842
 place_gap,4,313.2 x 195.48,placement,-15.6,-38,-7.5,,,,,bank rows 0.48 um apart; timing-driven; 21.6 um mesh; no port buffers
 cts_gap,4,313.2 x 195.48,clock tree,-21.8,-118,-54.8,,,,,on place_gap; 10282 hold buffers; 196016 instances
 groute_gap,4,313.2 x 195.48,global route,-116.7,-24465,-47.3,0,,,,on cts_gap; no repair on global routes
+place_ports,4,313.2 x 195.48,placement,-15.6,-38,10.9,,,,,as place_gap with every data port buffered and the 10.8 um mesh; 36063 um2 with macros in OpenROAD's count
