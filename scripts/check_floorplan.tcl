@@ -182,7 +182,8 @@ foreach blockage [$block getBlockages] {
     }
 }
 # Facing pairs of macros form channels; pairs stacked on one another join
-# into one channel. A soft blockage must cover one of its ends from inside.
+# into one channel, also across a gap between the stacked macros that their
+# halos close to rows. A soft blockage must cover one of its ends from inside.
 set pairs {}
 foreach west $macros {
     lassign [box_um [$west getBBox]] west_left west_bottom west_right west_top
@@ -203,7 +204,7 @@ foreach pair [lsort -real -index 2 [lsort -real -index 0 $pairs]] {
     for {set i 0} {$i < [llength $merged]} {incr i} {
         lassign [lindex $merged $i] other_left other_right other_bottom other_top
         if {abs($other_left - $left) < 1e-3 && abs($other_right - $right) < 1e-3 &&
-            $bottom <= $other_top + 0.1 && $top >= $other_bottom - 0.1} {
+            $bottom <= $other_top + 2 * $halo && $top >= $other_bottom - 2 * $halo} {
             lset merged $i [list $left $right [expr {min($bottom, $other_bottom)}] [expr {max($top, $other_top)}]]
             set joined 1
             break
