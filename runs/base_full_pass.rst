@@ -223,3 +223,37 @@ The project's own checks in the same target:
 
 The target itself ended with an error, as it must with a failing sign-off
 verdict and the crashed floorplan check.
+
+ECO stage on the routed base
+----------------------------
+
+``make eco`` on ``final.odb`` with the flow's own parasitics
+(``final.spef``) for both corners. It ran beside the sign-off run and was
+held stopped for about an hour while that run needed the memory.
+
+Repair, from the stage's log:
+
+- ``repair_design``: 145 slew violations, 111 buffers in 145 nets, 5
+  cells resized.
+- ``repair_timing``: 483 setup endpoints, 184 cells resized, 5 buffers, 7
+  clones, 93 pin swaps; its own estimate after repair -9.5 ps, with two
+  endpoints left.
+- ``repair_hold``: 2,131 hold endpoints, 2,827 hold buffers (+0.7% area);
+  not all within the 15 ps margin.
+- 6,036 nets to route again.
+
+The repair timed new nets without parasitics (``EST-0027``: no estimated
+parasitics, so wire load models, of which the kit has none), so its -9.5 ps
+is optimistic; only the extraction after the ECO would measure it.
+
+Detailed routing of the touched nets, on 12 threads with up to 44 GB
+resident and swap in use: pass 0 left 12,357 markers and pass 1 1,082.
+Pass 2 stopped the stage at 20% with an error::
+
+    [ERROR DRT-1231] Pin engine\[2\].copy_engine.execute.bypass\[510\]$_DFFE_PP_/SI does not have access point
+
+So the ECO wrote no database and its timing after extraction is not
+measured. A cell that the ECO added, resized or moved stands where the
+router finds no access to one of its pins; the stage does not yet check
+pin access after its legalization, and that is open for the next routed
+base.
