@@ -446,7 +446,9 @@ delta's final utilization is measured once it is routed.
 - The window sits in the middle, four columns of three banks flush with the
   north core edge. Columns 0 and 1, and 2 and 3, are mirrored so that their
   pin edges face a 20 um channel holding their bank ports and return
-  selectors. The drain band lies below the window.
+  selectors. The three rows of a column stand 0.48 um apart, so that the
+  read-data pin on a bank's bottom edge does not touch the bank below it.
+  The drain band lies below the window.
 - Engines 0 and 1 sit in the west part and engines 2 and 3 in the east part.
   Each engine's literal FIFO stands on the outer core edge and its command
   FIFO one 20 um channel further in, both with pins toward the window, so no
@@ -456,8 +458,9 @@ delta's final utilization is measured once it is routed.
 - ``rd_axi_*`` pins sit on the south edge in the west half and ``wr_axi_*``
   pins in the east half. APB, ``irq``, scan, clocks and resets sit on the
   west edge.
-- The power grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9
-  mesh. The M9 straps are the block's supply pins. Signals use M2 to M7.
+- The power grid has M1 and M2 rails, M5 and M6 straps at 5.4 um and an M8
+  and M9 mesh at 10.8 um, with M7 bridges at the mesh pitch. The M9 straps
+  are the block's supply pins. Signals use M2 to M7.
 
 Clocks and test
 ---------------
