@@ -2,62 +2,323 @@ Integration notes
 =================
 
 Lacewing-LZD is delivered as one hard macro, ``lacewing``, in two revisions
-that share the outline, the pins and the power grid. The chip integrates
-either revision in the same place without any change to the floorplan around
-it.
+(``base`` and ``delta``) that share the outline, the pins and the power grid.
+The chip places either revision in the same spot without any change around
+it. The block is not signed off yet (see `Not signed off`_).
 
-Views
------
+Outline and pins
+----------------
 
-================  ===========================================================
-View              Contents
-================  ===========================================================
-GDS               the routed block, cells kept as instances
-LEF               abstract with pins and obstructions on M1 to M7, supply
-                  pins on M9
-Liberty           timing model at the slow and the fast corner, one file each
-Netlist           the final Verilog netlist, with scan chains stitched
-SPEF              parasitics at the slow and the fast corner
-SDC               one file for each mode (``func`` and ``shift``)
-================  ===========================================================
+===================  ==========================================================
+Item                 Value
+===================  ==========================================================
+Die                  315.36 x 197.64 um (1.596:1), long edge south
+Core                 313.2 x 195.48 um, 1.08 um inside the die on every side
+Signal layers        M1 to M7 inside the block
+Supply pins          ``VDD`` and ``VSS`` on M9 (see `Power`_)
+===================  ==========================================================
 
-The make targets that write them are listed in the README.
+The outline comes from ``flow/config.mk`` and is derived in the
+*Lacewing-LZD specification*, section "Floorplan". The floorplan check on
+the routed base measured the same die (``runs/base_full_pass.rst``).
 
-Clocks and resets
------------------
+Signal pins are 0.024 um wide and 0.5 um deep, on the die edge. Positions
+below are in um from the die's south-west corner, read from the abstract of
+the routed base (``make views`` in ``runs/base_full_pass.rst``).
 
-- ``aclk`` runs at 1.0 GHz from the data-fabric clock. ``pclk`` runs at
-  100 MHz and has no phase relation to ``aclk``.
-- Both resets are active low and may be asserted at any time without a clock.
-  Each must be held for at least 40 ns.
-- ``aresetn`` is also the ARESETn of both AXI ports, so the fabric must reset
-  its side of both ports with it.
+==================  =====  =====================  =====  ====  ============================
+Edge                Layer  Span                   Pitch  Pins  Group, in this order
+==================  =====  =====================  =====  ====  ============================
+west                M4     y 36.72 to 156.70      1.008  120   ``apb_*`` (81), ``irq``,
+                                                               ``aclk``, ``pclk``,
+                                                               ``aresetn``, ``presetn``,
+                                                               ``scan_en``, ``scan_mode``,
+                                                               ``scan_in[15:0]``,
+                                                               ``scan_out[15:0]``
+south, west half    M5     x 39.79 to 148.34      0.336  324   ``rd_axi_*``
+south, east half    M5     x 158.69 to 261.53     0.288  358   ``wr_axi_*``
+north and east      none
+==================  =====  =====================  =====  ====  ============================
+
+The west pins sit between the two west literal FIFOs and run from south to
+north in the order given. The south pins run from west to east. Within each
+group the pins are sorted by name, so the order does not depend on the
+netlist. ``flow/floorplan.tcl`` places them the same way for both revisions,
+and the delta's sign-off configuration holds its ports, pins, pin order and
+outline to the base layout. That check has not run yet, because the delta
+has not been routed.
+
+Clocks
+------
+
+==========  =========  ==========  ================================================
+Clock       ``func``   ``shift``   Notes
+==========  =========  ==========  ================================================
+``aclk``    1.0 GHz    100 MHz     data-fabric clock, AXI ports, engines, window
+``pclk``    100 MHz    100 MHz     APB slave, asynchronous to ``aclk``
+==========  =========  ==========  ================================================
+
+Both modes carry 30 ps of setup and 8 ps of hold uncertainty on every
+clock. The paths between the clocks (the APB handshake, its held data and
+the ``aclk`` reset that the APB slave watches) are bounded to 1000 ps in
+each direction with no hold check (``constraints/lacewing_common.sdc``).
+
+Each port delay is counted from the register nearest the mean clock arrival
+inside the block (``at_mean_arrival`` in the constraints), not from the clock
+pin. The top must therefore clock the fabric's port registers in step with
+the block's registers, which means reaching the ``aclk`` pin earlier by the
+block's insertion delay. Registers on port paths must lie within 50 ps of
+that mean (``signoff/pending``, row ``clocks``).
+
+Insertion delay in ps, from the clock pin to the registers' clock pins:
+
+==================  ======  ===============  ===============
+Run                 Corner  ``aclk``         ``pclk``
+==================  ======  ===============  ===============
+``cts_balanced``    SS      447.0 to 540.9   101.8 to 112.7
+``cts_balanced``    TT      337.0 to 420.7   74.0 to 83.8
+routed base         SS      280.0 to 533.4   57.4 to 70.9
+routed base         TT      218.7 to 428.6   45.3 to 57.9
+routed base         FF      180.5 to 370.8   39.0 to 51.3
+==================  ======  ===============  ===============
+
+``cts_balanced`` is the tree balanced by delay, at the clock-tree stage on
+estimated wires, read by ``make clock-report`` (``runs/cts_structure.rst``).
+Its mean ``aclk`` arrival is 475.8 ps at SS and 359.4 ps at TT, and its SRAM
+clock pins lie at 463.4 to 492.8 ps at SS. It has not been routed, and FF
+was not measured on it. The routed base's figures are the
+``min_clock_tree_path`` and ``max_clock_tree_path`` of its Liberty views
+(``runs/base_full_pass.rst``), on the earlier tree, whose earliest clock
+pin at its clock-tree stage was bank 9's SRAM at 294.4 ps at SS.
+
+Port budgets
+------------
+
+External delays in ps, with the outside taking the figure given and the
+block the rest of the period less uncertainty. Every minimum delay is 0. From
+``constraints/lacewing_func.sdc``, ``constraints/lacewing_shift.sdc``,
+``signoff/lacewing.limits.toml`` and ``signoff/lacewing.toml``:
+
+============================  ======  ===========  ==========  ===============
+Ports                         Clock   ``func``     Inside      ``shift``
+                                      in / out     (``func``)  in / out
+============================  ======  ===========  ==========  ===============
+``rd_axi_*``, ``wr_axi_*``    aclk    400 / 400    570         3000 / 3000
+``irq``                       aclk    \- / 550     420         \- / 3000
+``apb_*``                     pclk    5000 / 5000  4970        3000 / 3000
+``scan_*[14:0]``              aclk    500 / 500    \-          3000 / 3000
+``scan_*[15]``                pclk    500 / 500    \-          3000 / 3000
+============================  ======  ===========  ==========  ===============
+
+- Every input is driven by ``BUFx2_ASAP7_75t_L``. Every output is loaded
+  with 5 fF, ``irq`` with 10 fF.
+- The scan ports carry nothing in ``func``. Their 500 ps keeps them bounded,
+  and their real budget is the one in ``shift``.
+- ``aresetn`` and ``presetn`` are bounded to 1000 ps from the pin, with no
+  hold or removal check, since assertion is asynchronous and release is
+  retimed inside.
+- Each AXI port is registered at the boundary (*Lacewing-LZD
+  specification*, section "Budgets"). The routed base still had 13 input
+  ports (``apb_penable``, ``apb_psel`` and others) wired straight into logic
+  with no port buffer (``signoff/pending``, row ``electrical``).
+
+Resets
+------
+
+=============  ===========  ===============================================
+Reset          Domain       Notes
+=============  ===========  ===============================================
+``aresetn``    ``aclk``     active low, and ARESETn of both AXI ports
+``presetn``    ``pclk``     active low
+=============  ===========  ===============================================
+
+- Both are asserted asynchronously and released through a three-flop
+  synchronizer in their own domain. They may be released in either order.
+- Each must be held low for at least 40 ns, four ``pclk`` periods. Both
+  clocks must run during that time, because the ``aclk`` logic needs two
+  ``aclk`` edges with its reset asserted, and the ``pclk`` side needs up to
+  four ``pclk`` edges to see ``aresetn`` and end an access in progress
+  (*Lacewing-LZD interface*, section "Resets").
+- ``aresetn`` abandons any AXI transaction in flight, so the fabric must
+  reset its side of both ports with it. APB accesses during ``aresetn``
+  complete with ``pslverr`` and no effect.
 
 Fabric ports
 ------------
 
-- Both AXI ports sit on the south edge, the read port in the west half and
-  the write port in the east half. Every port is registered inside the block,
-  with 400 ps of each cycle allowed outside.
-- The read port issues only two-beat INCR reads with ID 0. It may have up to
-  64 reads outstanding, and its ``rready`` can fall for a few cycles while an
-  engine's staging buffer is full.
-- The write port issues INCR bursts of up to 16 beats with ID 0 and never
-  crosses a 4 KiB boundary.
+- The read port issues only two-beat INCR reads of 64-byte aligned blocks
+  with ID 0, up to 64 outstanding. Its ``rready`` can fall for a few cycles
+  while an engine's staging buffer is full. ``rd_axi_rid`` and
+  ``rd_axi_rlast`` are not read.
+- The write port issues INCR bursts of 1 to 16 beats of 32 bytes with ID 0,
+  never across a 4 KiB boundary. ``wr_axi_bid`` is not read.
+- Any response other than OKAY on either port stops the job.
 
-Test
+Scan
 ----
 
-- ``scan_mode`` high forces the reset synchronizers inactive and is held high
-  for the whole of a scan test. ``scan_en`` high shifts, and also opens every
-  clock gate.
-- There are 16 chains: ``scan_in[14:0]`` to ``scan_out[14:0]`` on ``aclk``
-  and ``scan_in[15]`` to ``scan_out[15]`` on ``pclk``. Shift runs at 100 MHz
-  on both clocks.
+===============  =====  =======================================================
+Pin              Value  Effect
+===============  =====  =======================================================
+``scan_en``      1      every scan flip-flop takes its scan input, and every
+                        clock gate is open, since ``scan_en`` is their test
+                        enable
+``scan_mode``    1      the reset synchronizers are held inactive, for the
+                        whole scan test
+both             0      functional mode
+===============  =====  =======================================================
+
+There are 16 chains, ``scan_in[n]`` to ``scan_out[n]``. Shift runs at
+100 MHz on both clocks. Only ``func`` and ``shift`` are constrained, so no
+run has timed a capture cycle.
+
+The chains are cut by place and then walked again by clock leaf after each
+clock tree, so their lengths and order change with every build. The counts
+below are the scan cells per chain in the chain list after the clock tree of
+the current base build (``reports/scan_chains_cts.txt`` of ``cts_balanced``,
+the corrected netlist with the flow at ``0114d3f``):
+
+===========================  ======  =======  ==============================
+Chains                       Clock   Cells    Notes
+===========================  ======  =======  ==============================
+0, 1, 3, 5, 7, 9, 11, 13     aclk    2,144
+2, 4, 6, 8, 10, 12, 14       aclk    2,145    odd length, so the pattern
+                                              comes out inverted
+15                           pclk    84
+===========================  ======  =======  ==============================
+
+That makes 32,251 scan cells. ``SDFH`` has only an inverted output, so a
+chain of odd length inverts what it shifts. The test program must take the
+chain list and each chain's length from the delivered netlist. This list
+has not been through a shift simulation or a routed database yet. The last
+shift simulation ran on the routed base, with 15 ``aclk`` chains of 2,127
+and 2,128 and the ``pclk`` chain of 84: ``SCAN PASS: 16 chains, 2192
+cycles`` (``runs/base_full_pass.rst``).
 
 Power
 -----
 
-The block has one supply, ``VDD``, and ground, ``VSS``, fed through the M9
-straps. The static drop limit of 3% per rail covers the block alone, so the
-chip's own drop adds to it.
+The block has one supply, ``VDD``, and ground, ``VSS``. The grid
+(``flow/pdn.tcl``) has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7
+bridges at the mesh pitch, and a mesh on M8 and M9. The M9 straps are the
+supply pins. They run north to south across the core, 1.6 um wide.
+
+===================  ==============  ==================  ===================================
+Grid                 Mesh pitch      M9 straps per net   Source
+===================  ==============  ==================  ===================================
+routed base, views   21.6 um         15                  abstract, ``runs/base_full_pass.rst``
+current flow         10.8 um         29                  power-grid stage of the base build
+===================  ==============  ==================  ===================================
+
+In the current grid the ``VDD`` straps start at x = 4.36 um and the ``VSS``
+straps at x = 2.28 um, every 10.8 um. The top must connect to every M9 strap
+of both nets.
+
+The static IR drop limit is 3% per rail (``signoff/lacewing.limits.toml``),
+with 1.2 mW per bank and 0.8 mW per FIFO macro. The sign-off run on the
+routed base measured 3.73% of ``VDD`` (26.1 mV) and 3.56% of ``VSS``
+(24.9 mV), both at engine 0's command FIFO in the north-west. That was a
+static analysis fed at the 15 M9 pin shapes of each net, on the 21.6 um
+mesh (``runs/base_full_pass.rst``). The mesh has since been halved to 10.8 um.
+No routed database has been built with it, so its drop is not measured.
+
+The 3% is the block's own share. The top's drop up to the M9 straps adds to
+the block's, so the top must hold its own drop within the share that the
+chip assigns to its level.
+
+Views
+-----
+
+``make gds`` and ``make views`` write the views from ``final.odb``, or from
+``eco.odb`` with ``HANDOFF=eco`` (``flow/backend.mk``, ``flow/views.tcl``).
+``make signoff`` builds them along with every stage.
+
+===========  ===============  ==================================================
+View         Corners, modes   Notes
+===========  ===============  ==================================================
+GDS          \-               routed block. The SRAM cells are empty because
+                              the kit has no layout for them.
+LEF          \-               pins as above. Obstructions cover M1 to M9
+                              over the whole block, so the top routes nothing
+                              across it.
+Liberty      SS, TT, FF       timing model of the ``func`` mode, each corner
+                              from a session of its own
+SPEF         SS, TT, FF       the kit has one extraction rule set, so all
+                              three hold the same parasitics
+Netlist      \-               Verilog with the scan chains stitched, without
+                              taps and fill
+SDC          ``func``,        as read by the block's own timing
+             ``shift``
+===========  ===============  ==================================================
+
+- The Liberty model leaves out the ports' driving cells, because
+  ``write_timing_model`` would count the clock port's driver into every arc
+  (about 25 ps) and a top would read that as hold margin. The top must apply
+  its own drivers.
+- Shift timing is carried by the ``shift`` SDC only. No Liberty model
+  covers it.
+- The SRAM macros have typical-only Liberty models. Their arcs carry a 10%
+  derate at every corner (``constraints/lacewing_common.sdc``), so every
+  timing figure through the banks and FIFOs, in the views and in these
+  notes, is an estimate.
+- The only views made so far are those of the routed base
+  (``runs/base_full_pass.rst``). They hold the netlist before the synthesis
+  fix, the 21.6 um mesh and the abutted bank rows, and they fail sign-off.
+  They can be used for a trial floorplan of the chip, but not for tape-out.
+
+Engines and throughput
+----------------------
+
+The block has four copy engines (``ENGINES`` = 4, ``runs/synth_engines.rst``),
+and the ``CONFIG`` register reads 4.
+
+The bench run ``test=workload`` decodes the 256 KiB asset workload (262,144
+output bytes from 122,424 source bytes) on a fabric model with 24 to 40
+cycles of read latency and no gaps. It wrote and acknowledged 262,144 bytes
+in 15,712 cycles, which is 4.17 bytes a cycle per engine (16.7 for the
+block) against the goal of 4.00 (``signoff run --only lock,design,bench``,
+``runs/synth_engines.rst``).
+
+With six engines the same workload gave 3.04 bytes a cycle per engine, about
+18.2 for the block, so 50% more engines gained about 9%. The record puts the
+limit on the drain and the write port, which all engines share and which
+run near 17 to 19 bytes a cycle in these runs. No run has measured the drain
+or the write port on its own.
+
+Not signed off
+--------------
+
+The one whole sign-off run, on the routed base, ended ``SIGNOFF FAIL`` with
+21 groups passed and rtl, routing, ir, slack, clocks and electrical failed
+(``runs/base_full_pass.rst``). The rows of ``signoff/pending``:
+
+- rtl: the routed base holds the netlist before the synthesis fix (4,590 of
+  32,031 registers differ from the RTL). The fix proves 32,225 of 32,225
+  registers and 2,060 of 2,060 macro inputs on the synthesized netlist, but
+  no routed base holds it yet.
+- routing: 8 M4 spacing markers where the bank rows abutted. The rows now
+  stand 0.48 um apart, not yet routed.
+- ir: 3.73% of ``VDD`` and 3.56% of ``VSS`` against 3%, with the 21.6 um mesh.
+  The 10.8 um mesh is not yet routed or measured.
+- slack: setup -252.5 ps at SS (467 endpoints) and hold -65.5 ps at FF on the
+  routed base. Repair on global routes reached -48.7 ps at SS with hold met
+  on the corrected netlist (``groute_keepdc``, ``runs/groute_repair.rst``).
+  That database was not detail-routed.
+- clocks: 196 ps of clock slew at TT on 512 clock pins against 60 ps, and
+  three port registers 55 to 59 ps from the mean against 50 ps, on the
+  routed base.
+- electrical: 1,082 data pins over the 320 ps slew limit at SS and 13 input
+  ports with no port buffer on the routed base. The flow now buffers the
+  ports and repairs on global routes, not yet routed.
+- clock_report.slew: 26 clock pins over 60 ps at TT on the balanced tree at
+  the clock-tree stage (``runs/cts_structure.rst``).
+
+Also open, from the README's status:
+
+- Detailed routing needs about 48 GB and a swap file, and the balanced tree
+  has not been routed, so every routed figure above predates it.
+- The ECO stage has not yet written a database (``runs/eco_stage.rst``).
+- The delta revision is placed in the base outline but not carried through
+  the clock tree or routed, so its utilization is an estimate and its views
+  do not exist yet.
+- Three mutants survive in the testbench's mutant check (``tb/README.rst``).
