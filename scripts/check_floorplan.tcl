@@ -56,9 +56,10 @@ foreach inst [$block getInsts] {
 
 # UTILIZATION
 # Standard cells with buffers, clock tree and taps, over the core less the
-# macros, held to 52 percent within 4 points for the base. Before scan
-# insertion each plain flip-flop is counted at the size of its scan twin, the
-# only growth that follows from the netlist alone; the clock tree is not.
+# macros, held to UTILIZATION_TARGET percent within 4 points: 52 for the base
+# (the default) and 56 for the delta revision. Before scan insertion each
+# plain flip-flop is counted at the size of its scan twin, the only growth
+# that follows from the netlist alone; the clock tree is not.
 set macro_area 0.0
 foreach inst $macros {
     lassign [box_um [$inst getBBox]] left bottom right top
@@ -80,9 +81,18 @@ set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set free_area [expr {$core_area - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set projected [expr {100.0 * ($cell_area + $swap_area) / $free_area}]
-verdict utilization [expr {abs($projected - 52.0) <= 4.0}] \
-    [format "%.1f%% now, %.1f%% with %d flip-flops as scan flip-flops (cells %.0f um2, core %.0f um2, macros %.0f um2)" \
-        $utilization $projected $plain_flops $cell_area $core_area $macro_area]
+set target_utilization 52.0
+if {[info exists ::env(UTILIZATION_TARGET)]} {
+    set target_utilization $::env(UTILIZATION_TARGET)
+}
+if {[string is double -strict $target_utilization]} {
+    verdict utilization [expr {abs($projected - $target_utilization) <= 4.0}] \
+        [format "%.1f%% now, %.1f%% with %d flip-flops as scan flip-flops, against %g%% within 4 points (cells %.0f um2, core %.0f um2, macros %.0f um2)" \
+            $utilization $projected $plain_flops $target_utilization $cell_area $core_area $macro_area]
+} else {
+    puts "FAIL utilization: target '$target_utilization' is not a number"
+    incr failures
+}
 
 # OUTLINE
 set ratio [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
