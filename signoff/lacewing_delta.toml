@@ -9,6 +9,10 @@ odb = "build/delta/final.odb"
 gds = "build/delta/final.gds"
 
 # FROZEN LAYOUT
+# The base's final layout is the start, so the base is built first. Macro
+# places and the power grid come from the same scripts and settings as the
+# base's. They are not in the table, because its placement kind would also
+# freeze every standard cell that the delta logic moves.
 [frozen]
 start = "build/lacewing/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
@@ -102,3 +106,15 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# DELTA TARGETS
+# The delta's own runs are test=delta of eco/delta.json: delta literals after
+# matches at offsets 1 to 7, a chunk that starts with delta literals, offsets
+# of 8, 64, 65 and 1000, and the delta workload (delta_asset, three chunks in
+# four with delta literals), each checked byte for byte. Its throughput must
+# meet the same 4 bytes a cycle per engine as the base's asset workload, from
+# a run that prints FIGURE delta_engine_bytes_per_cycle. No run of the
+# testbench prints it yet, so the goal fails until one does.
+[[goal]]
+figure = "bench_delta_engine_bytes_per_cycle"
+min = 4.0
