@@ -517,7 +517,6 @@ For scan, every ``DFFHQN`` flip-flop is swapped for the ``SDFH`` of the same
 drive after the floorplan, keeping its name, with the first stage of each
 synchronizer left plain. After global placement the ``aclk`` scan flip-flops
 are cut into 15 chains by location and the ``pclk`` flip-flops form chain 15
-(``flow/scan_swap.tcl``, ``flow/scan_stitch.tcl``, not yet run on the
-design). The reset synchronizers
+(``flow/scan_swap.tcl``, ``flow/scan_stitch.tcl``). The reset synchronizers
 have asynchronous resets and stay out of the chains. ``SDFH`` has only an
 inverted output, so a chain of odd length inverts its pattern.

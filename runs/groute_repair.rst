@@ -103,6 +103,7 @@ What is open
 - The routed figure of this database was not measured: its detailed route
   was not started, because the machine's time went to the base with the
   corrected netlist.
-- Hold at FF stays at -51 ps after hold repair on the global routes.
+- Hold at FF stayed at -51 ps after hold repair on the global routes of
+  the earlier netlist. On the corrected netlist it was met (+3.5 ps).
 - Whether the global-route estimate is within 20 ps of the routed figure
   is not known yet.

@@ -137,7 +137,7 @@ proc stats {values} {
 
 # BY DOMAIN AND BRANCH
 set lines {}
-lappend lines "clock tree of $db at $corner, [expr {[info exists ::env(CHECK_SPEF)] ? "extracted" : "estimated"}] wires"
+lappend lines "clock tree of $db at $corner, [expr {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" ? "extracted" : "estimated"}] wires"
 lappend lines ""
 lappend lines [format "%-5s %-44s %-8s %6s %7s %7s %7s %6s %6s %6s" \
     clock branch kind sinks min mean max spread levels slew]
