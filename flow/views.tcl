@@ -25,40 +25,80 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $views/lacewing_$corner.spef
 
-# MODES
-set modes {model func shift}
-foreach mode $modes {
-    set_mode $mode
-    define_scene $mode -mode $mode -liberty $library_names
-}
-
+# TIMING MODEL
 # The model's mode is the functional one without the ports' driving cells:
 # write_timing_model counts the clock port's driver into every arc (about
 # 25 ps), which a top would read as hold margin that is not there.
+set_mode model
+define_scene model -mode model -liberty $library_names
 set ::clock_tree_built 1
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
 read_scene_sdc model constraints/lacewing_func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
-foreach mode {func shift} {
-    read_scene_sdc $mode constraints/lacewing_$mode.sdc
-}
 
 # The SPEF follows the constraints, whose output loads it must see.
-foreach mode $modes {
-    read_spef -corner $mode $views/lacewing_$corner.spef
-}
+read_spef -corner model $views/lacewing_$corner.spef
 
-# TIMING MODEL
+# The model is written before the other modes exist. write_timing_model
+# takes an output arc from every mode's clock of the same name, so with func
+# and shift loaded each output got two more arcs, derated and with the port
+# load counted twice, and a top takes the worst of them.
 write_timing_model -scene model -library_name lacewing_$corner -cell_name lacewing \
     $views/lacewing_$corner.lib
 
 # CORNER-FREE VIEWS
+# The constraints give port delays from the mean clock arrival at the
+# registers, through a reference pin inside the block. The hand-off SDC
+# holds plain numbers instead, with that arrival at SS added to each input
+# delay and taken from each output delay, so that it reads without the
+# netlist or the sign-off helper.
+proc write_plain_sdc {mode file} {
+    global corner
+    sta::set_cmd_scene $mode
+    set arrivals {}
+    foreach clock [get_clocks *] {
+        set name [get_name $clock]
+        dict set arrivals $name [mean_clock_arrival $name $mode]
+    }
+    write_sdc -no_timestamp $file.reference
+    set channel [open $file.reference]
+    set lines [split [string trimright [read $channel] "\n"] "\n"]
+    close $channel
+    file delete $file.reference
+
+    set pattern {^(set_(input|output)_delay) ([-0-9.]+) (-clock \[get_clocks \{([^\}]+)\}\] .*)-reference_pin \[get_pins \{[^\}]+\}\] (.*)$}
+    set written {}
+    set noted 0
+    foreach line $lines {
+        if {![regexp $pattern $line - command direction delay clocking clock ports]} {
+            lappend written $line
+            continue
+        }
+        if {!$noted} {
+            foreach name [lsort [dict keys $arrivals]] {
+                lappend written [format "# %s: mean arrival at the registers %.1f ps at %s" \
+                    $name [dict get $arrivals $name] $corner]
+            }
+            set noted 1
+        }
+        set arrival [dict get $arrivals $clock]
+        set plain [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
+        lappend written [format "%s %.4f %s%s" $command $plain $clocking $ports]
+    }
+    set channel [open $file w]
+    puts $channel [join $written "\n"]
+    close $channel
+}
+
 if {$corner eq "SS"} {
     foreach mode {func shift} {
-        sta::set_cmd_scene $mode
-        write_sdc -no_timestamp $views/lacewing_$mode.sdc
+        set_mode $mode
+        define_scene $mode -mode $mode -liberty $library_names
+        read_scene_sdc $mode constraints/lacewing_$mode.sdc
+        read_spef -corner $mode $views/lacewing_$corner.spef
+        write_plain_sdc $mode $views/lacewing_$mode.sdc
     }
     write_abstract_lef -bloat_occupied_layers $views/lacewing.lef
     set physical {}
