@@ -118,6 +118,32 @@ clock-report:
 	tail -n 1 $(LOGS)/clock_tt.log; \
 	test $$ss -eq 0 -a $$tt -eq 0
 
+# Hand-off views against the block: each corner's Liberty model against the
+# database's own timing at ports of every interface, and the written SDC of
+# each mode. The views' SPEF of each corner is read unless VIEWS_SPEF names
+# another.
+VIEWS_DIR ?= $(B)/views
+VIEWS_DB ?= $(B)/final.odb
+VIEWS_SPEF ?=
+VIEWS_CORNERS ?= $(VIEW_CORNERS)
+# Setup figures come out of the same timing as the model's, so they must
+# agree within rounding. A model output table moves only its driver's delay
+# with the load, not the wire from the driver to the pin, which put the
+# model up to 3.1 ps early at SS on the routed base.
+VIEWS_SETUP_TOLERANCE := 1.0
+VIEWS_OUTPUT_TOLERANCE := 5.0
+.PHONY: check-views
+check-views:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+		log=$(LOGS)/check_views_$$corner.log; \
+		CHECK_DB=$(VIEWS_DB) CHECK_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner \
+			VIEWS_SETUP_TOLERANCE=$(VIEWS_SETUP_TOLERANCE) VIEWS_OUTPUT_TOLERANCE=$(VIEWS_OUTPUT_TOLERANCE) timeout 1800 $(OPENROAD) scripts/check_views.tcl > $$log 2>&1 || status=1; \
+		grep -E "^($$corner |SDC |FAIL |check_views )" $$log || { tail -n 3 $$log; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-views: PASS"; else echo "check-views: FAIL"; exit 1; fi
+
 ci:
 	.ci/run
 
@@ -132,6 +158,7 @@ signoff: $(B)/final.odb $(B)/final.gds $(B)/reports/final_layout.png views
 	$(MAKE) scan-shift SCAN_DB=$(B)/final.odb SCAN_CHAINS=$(B)/reports/scan_chains_cts.txt || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
 
 clean:

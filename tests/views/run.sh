@@ -1,0 +1,57 @@
+#!/bin/bash
+# Views check on a copy of the views with one arc of the slow model and the functional SDC spoiled.
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+build=${BUILD_DIR:-build/lacewing}
+views=${VIEWS_DIR:-$build/views}
+copy=$build/views_spoiled
+rm -rf $copy
+mkdir -p $copy
+for file in $views/*; do
+    ln -s "$(realpath $file)" $copy/
+done
+
+# MODEL
+# Both setup figures of rd_axi_rvalid are made 5 ps later.
+rm $copy/lacewing_SS.lib
+awk '
+    /pin\("rd_axi_rvalid"\)/ { port = 1 }
+    port && /timing_type : setup_rising/ { arc = 1 }
+    port && arc && /values\("/ {
+        match($0, /-?[0-9.]+/)
+        value = substr($0, RSTART, RLENGTH)
+        sub(/-?[0-9.]+/, sprintf("%.5f", value + 5.0))
+        changed++
+        if (changed == 2) { port = 0; arc = 0 }
+    }
+    { print }
+' $views/lacewing_SS.lib > $copy/lacewing_SS.lib
+lines=$(diff $views/lacewing_SS.lib $copy/lacewing_SS.lib | grep -c '^>' || true)
+if [ "$lines" -ne 2 ]; then
+    echo "VIEWS TEST FAIL: $lines model lines changed, not 2"
+    exit 1
+fi
+
+# SDC
+rm $copy/lacewing_func.sdc
+{ echo "source /opt/signoff/sdc.tcl"; cat $views/lacewing_func.sdc; } > $copy/lacewing_func.sdc
+
+status=0
+if make check-views BUILD_DIR=$build VIEWS_DIR=$copy VIEWS_CORNERS=SS > $build/logs/views_test_spoiled.log 2>&1; then
+    echo "VIEWS TEST FAIL: the check passed on the spoiled copy"
+    status=1
+fi
+grep -E "rd_axi_rvalid|SDC func|check-views" $build/logs/views_test_spoiled.log
+grep -qE "^SS rd_axi_rvalid .* MISS$" $build/logs/views_test_spoiled.log || { echo "VIEWS TEST FAIL: no miss on rd_axi_rvalid"; status=1; }
+grep -q "^FAIL SDC func does not stand alone" $build/logs/views_test_spoiled.log || { echo "VIEWS TEST FAIL: the source line passed"; status=1; }
+
+if ! make check-views BUILD_DIR=$build VIEWS_DIR=$views VIEWS_CORNERS=SS > $build/logs/views_test.log 2>&1; then
+    echo "VIEWS TEST FAIL: the check failed on the views"
+    status=1
+fi
+grep -E "rd_axi_rvalid|SDC func|check-views" $build/logs/views_test.log
+
+if [ $status -eq 0 ]; then
+    echo "VIEWS TEST PASS"
+fi
+exit $status
