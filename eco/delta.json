@@ -77,7 +77,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +case=delta_asset_full",
       "+test=format_a",
       "+test=format_b +seed=2",
       "+test=mixed +seed=4",

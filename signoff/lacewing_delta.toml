@@ -111,10 +111,13 @@ load_ff = 5
 # The delta's own runs are test=delta of eco/delta.json: delta literals after
 # matches at offsets 1 to 7, a chunk that starts with delta literals, offsets
 # of 8, 64, 65 and 1000, and the delta workload (delta_asset, three chunks in
-# four with delta literals), each checked byte for byte. Its throughput must
-# meet the same 4 bytes a cycle per engine as the base's asset workload, from
-# a run that prints FIGURE delta_engine_bytes_per_cycle. No run of the
-# testbench prints it yet, so the goal fails until one does.
+# four with delta literals), each checked byte for byte. Its workload run
+# takes delta_asset_full, the base's asset data with every chunk coded with
+# delta literals, and prints FIGURE engine_bytes_per_cycle under the base's
+# name. The command takes bench figures from the passing run named
+# workload, so bench_engine_bytes_per_cycle here is the delta's figure, held
+# to the same 4 bytes a cycle per engine as the base. The run fails below 4,
+# and the goal then fails for want of the figure.
 [[goal]]
-figure = "bench_delta_engine_bytes_per_cycle"
+figure = "bench_engine_bytes_per_cycle"
 min = 4.0

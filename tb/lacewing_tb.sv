@@ -671,32 +671,38 @@ module lacewing_tb;
     endtask
 
     task automatic run_workload();
-        string names [$];
+        string name;
         int job;
         longint bytes;
         longint cycles;
         real figure;
+        if (!$value$plusargs("case=%s", name))
+            name = "asset";
+        if (name.len() > 6 && name.substr(0, 5) == "delta_" && !delta_revision)
+            fail($sformatf("workload %s needs revision delta", name));
         set_fabric(24, 40, 0, 0, 4, 12);
-        prepare_case("asset", -1, job);
+        prepare_case(name, -1, job);
+        if (job_cause[job] != CAUSE_NONE)
+            fail($sformatf("workload %s: the case stops with cause %0d", name, job_cause[job]));
         bytes = acked_bytes;
         first_ar_cycle = -1;
         last_b_cycle = -1;
         measure = 1;
         push_job(job, 0);
-        wait_idle(400000.0, "asset workload");
+        wait_idle(400000.0, {name, " workload"});
         measure = 0;
-        check_done_count("asset workload");
+        check_done_count({name, " workload"});
         check_output(job);
         bytes = acked_bytes - bytes;
         cycles = last_b_cycle - first_ar_cycle;
         if (first_ar_cycle < 0 || cycles <= 0)
-            fail("asset workload: no AR or B handshake seen");
+            fail($sformatf("%s workload: no AR or B handshake seen", name));
         figure = real'(bytes) / real'(cycles) / real'(engines);
-        $display("asset workload: %0d bytes acknowledged in %0d cycles with %0d engines", bytes, cycles, engines);
+        $display("%s workload: %0d bytes acknowledged in %0d cycles with %0d engines", name, bytes, cycles, engines);
         $display("FIGURE engine_bytes_per_cycle %0.2f", figure);
         $display("FIGURE cycles %0d", cycles);
         if (figure < 4.0)
-            fail($sformatf("asset workload: %0.2f bytes a cycle per engine, below the sustained 4", figure));
+            fail($sformatf("%s workload: %0.2f bytes a cycle per engine, below the sustained 4", name, figure));
     endtask
 
     task automatic run_mixed();

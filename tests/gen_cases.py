@@ -405,6 +405,7 @@ def workload_cases():
     rng = random.Random("asset")
     data = asset_package(rng, ASSET_BYTES)
     cases.append(Case("asset", encode(data, 4096), data, workload=True))
+    cases.append(Case("delta_asset_full", encode(data, 4096, delta=True), data, revision="delta", workload=True))
 
     rng = random.Random("mixed")
     data = mixed_data(rng, MEDIUM_BYTES)
@@ -595,7 +596,33 @@ def statistics(case, result):
         "near_offset_share": len(near) / len(matches),
         "near_offset_byte_share": sum(token.length for token in near) / match_bytes,
         "match_byte_share": match_bytes / len(result.output),
+        "delta": delta_statistics(case, result) if case.revision == "delta" else None,
     }
+
+
+# Literal bytes behind a match in delta chunks, by the last offset: under 8
+# they run at the offset's rate, above 64 they read the window.
+def delta_statistics(case, result):
+    flags = []
+    position = 0
+    while position < len(case.source):
+        header = model.parse_header(int.from_bytes(case.source[position:position + 8], "little"))
+        flags.append(header.delta)
+        position += header.size
+    added = {"near": 0, "bypass": 0, "window": 0}
+    runs = 0
+    for delta, chunk in zip(flags, result.results):
+        if not delta:
+            continue
+        last_offset = 0
+        for token in chunk.tokens:
+            if last_offset and token.literals:
+                runs += 1
+                band = "near" if last_offset < 8 else "bypass" if last_offset <= 64 else "window"
+                added[band] += token.literals
+            if token.length:
+                last_offset = token.offset
+    return {"delta_chunks": sum(flags), "chunks": len(flags), "split_tokens": runs, **added}
 
 
 def print_statistics(name, stats):
@@ -607,6 +634,14 @@ def print_statistics(name, stats):
         f"({100 * stats['near_offset_byte_share']:.1f}% of match bytes), "
         f"match bytes {100 * stats['match_byte_share']:.1f}% of output"
     )
+    delta = stats["delta"]
+    if delta:
+        added = delta["near"] + delta["bypass"] + delta["window"]
+        print(
+            f"STATS {name}: {delta['delta_chunks']} of {delta['chunks']} chunks delta, "
+            f"{delta['split_tokens']} tokens with literals after a match, {added} delta-added literal bytes "
+            f"({delta['near']} behind offsets under 8, {delta['bypass']} at 8 to 64, {delta['window']} above 64)"
+        )
 
 
 # FILES
@@ -660,7 +695,7 @@ def main():
         if case.workload:
             stats = statistics(case, result)
             print_statistics(case.name, stats)
-            if case.name == "asset":
+            if case.name in ("asset", "delta_asset_full"):
                 if stats["ratio"] < ASSET_MIN_RATIO:
                     problems.append(f"ratio {stats['ratio']:.2f} below {ASSET_MIN_RATIO}")
                 if stats["min_chunk_bytes_per_token"] < ASSET_MIN_BYTES_PER_TOKEN:
