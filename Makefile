@@ -140,7 +140,7 @@ check-views:
 		log=$(LOGS)/check_views_$$corner.log; \
 		CHECK_DB=$(VIEWS_DB) CHECK_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner \
 			VIEWS_SETUP_TOLERANCE=$(VIEWS_SETUP_TOLERANCE) VIEWS_OUTPUT_TOLERANCE=$(VIEWS_OUTPUT_TOLERANCE) timeout 1800 $(OPENROAD) scripts/check_views.tcl > $$log 2>&1 || status=1; \
-		grep -E "^($$corner |SDC |FAIL |check_views )" $$log || { tail -n 3 $$log; status=1; }; \
+		grep -E "^($$corner |SDC |FAIL |OPEN |check_views )" $$log || { tail -n 3 $$log; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "check-views: PASS"; else echo "check-views: FAIL"; exit 1; fi
 

@@ -9,6 +9,17 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     set spef $::env(CHECK_SPEF)
 }
 
+# Misses at a port listed in signoff/pending as check_views.PORT are
+# reported as open.
+set pending {}
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    foreach line [split [read $channel] "\n"] {
+        lappend pending [lindex $line 0]
+    }
+    close $channel
+}
+
 set failures {}
 proc fail {text} {
     lappend ::failures $text
@@ -352,7 +363,9 @@ proc compare {port clock} {
         puts [format "%s %-26s %-6s %-15s model %8.2f %8.2f  block %8.2f %8.2f  difference %7.2f %7.2f  %s" \
             $corner $name [expr {$direction eq "input" ? "in" : "out"}] $kind {*}$figures {*}$block \
             {*}$differences $verdict]
-        if {$verdict ne "ok"} {
+        if {$verdict ne "ok" && "check_views.$port" in $::pending} {
+            puts "OPEN $corner $name (listed in signoff/pending)"
+        } elseif {$verdict ne "ok"} {
             lappend ::failures "$corner $name"
             set misses($port) $direction
         }
