@@ -97,6 +97,34 @@ by at most 9 ps (329 ps), against 193 misses of up to 500 ps without the
 second slew repair. Hold is met in every scene on the global routes. No
 overflow; 1,753,384 um of global routes.
 
+The balanced clock tree
+-----------------------
+
+The same global route on the balanced clock tree ``cts_balanced``
+(``runs/cts_structure.rst``), flow at ``a16df11``, ``make groute
+THREADS=10``, as ``groute_balanced``::
+
+    scene             setup       hold    setup_tns     hold_tns
+    before repair
+    func_slow        -155.6      -36.1     -14345.4       -503.2
+    func_fast         190.3      -48.2          0.0      -4590.6
+    after repair
+    func_slow         -50.7       23.4       -444.7          0.0
+    func_fast         198.0       -1.3          0.0         -1.3
+    shift_fast        518.3       -1.3          0.0         -1.3
+
+Balancing took 18 ps off the worst setup path before repair (-173.5 to
+-155.6 ps). After repair the figures are close to the unbalanced tree's.
+Slew repair put 211 buffers on 126 nets, setup repair 219 buffers and 10
+clones, hold repair 2,201 hold buffers. No overflow; 1,764,394 um of
+global routes; M2 at 58.6% and M3 at 50.8% of their tracks.
+
+The second slew repair found one miss, but the report after the
+legalization and the incremental global route that follow it lists 71
+pins over 320 ps, up to 412 ps. Legalizing the 2,600 new buffers moved
+cells and so lengthened wires that no repair saw. The next global route
+repeats the slew repair on the routes after legalization.
+
 What is open
 ------------
 

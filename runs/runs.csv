@@ -44,3 +44,4 @@ route_heaps,4,313.2 x 195.48,detailed route (stopped),,,,,,,,as route_bare with 
 eco_rerun,4,313.2 x 195.48,eco (stopped),-30.0,-270,8.1,,,,,ECO on the routed base with stale-wire reroute and pin-access check; repair figures on incremental global routes; router stopped at 17.2 GB in pass 0 by the memory watch; no eco.odb
 cts_trial_clone,4,313.2 x 195.48,clock tree (tree only),,,,,,,,trial e5: engine data gates cloned into six clusters; aclk spread 323.3 ps at SS against 196.8 ps; not taken
 cts_trial_balance,4,313.2 x 195.48,clock tree (tree only),,,,,,,,trial e7: branches and macro clock buffers balanced by delay; aclk spread 98.0 ps at SS; 42 clock pins over 60 ps at TT; taken
+groute_balanced,4,313.2 x 195.48,global route,-50.7,-445,-1.3,0,,,,on cts_balanced (flow at a16df11); -155.6 ps before repair; 211 slew and 219 setup buffers; 2201 hold buffers; 71 slew misses up to 412 ps after the legalization that follows the second slew repair
