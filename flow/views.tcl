@@ -43,8 +43,8 @@ read_spef -corner model $views/lacewing_$corner.spef
 
 # The model is written before the other modes exist. write_timing_model
 # takes an output arc from every mode's clock of the same name, so with func
-# and shift loaded each output got two more arcs, derated and with the port
-# load counted twice, and a top takes the worst of them.
+# and shift loaded each output got two more arcs, 49 to 112 ps later than the
+# block's own timing at SS, and a top takes the worst of them.
 write_timing_model -scene model -library_name lacewing_$corner -cell_name lacewing \
     $views/lacewing_$corner.lib
 
