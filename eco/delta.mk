@@ -54,8 +54,8 @@ delta-check-floorplan: delta-place
 # The delta's whole sign-off, as the base's signoff target: every stage to
 # GDS and the views, the command, then the project's own checks on the final
 # database. Each check runs whatever the others give, and any failure fails
-# the target. The floorplan check runs from the checkout, where the pending
-# list is, and the others in the copy, on the delta RTL and build.
+# the target. The floorplan, clock and views checks run from the checkout,
+# where the pending list is, and the others in the copy, on the delta RTL.
 delta-signoff: delta-src
 	$(MAKE) -C $(DELTA_SRC) finish gds final-image views BUILD_DIR=$(DELTA_BUILD)
 	@status=0; \
@@ -65,8 +65,9 @@ delta-signoff: delta-src
 	$(MAKE) -C $(DELTA_SRC) scan-shift BUILD_DIR=$(DELTA_BUILD) \
 		SCAN_DB=$(DELTA_BUILD)/final.odb SCAN_CHAINS=$(DELTA_BUILD)/reports/scan_chains_cts.txt || status=1; \
 	$(MAKE) -C $(DELTA_SRC) fourstate || status=1; \
-	$(MAKE) -C $(DELTA_SRC) clock-report BUILD_DIR=$(DELTA_BUILD) \
+	$(MAKE) clock-report BUILD_DIR=$(DELTA_BUILD) \
 		CLOCK_DB=$(DELTA_BUILD)/final.odb CLOCK_SPEF=$(DELTA_BUILD)/final.spef || status=1; \
+	$(MAKE) check-views BUILD_DIR=$(DELTA_BUILD) || status=1; \
 	exit $$status
 
 # BOTH REVISIONS
