@@ -324,6 +324,80 @@ module lacewing_tb;
         end
     end
 
+    // BURSTS AHEAD OF DATA
+    // A one-chunk job gives every length in its header, and its data needs
+    // another read round trip, the decode and the drain. Its bursts are
+    // issued from the header, so in a job of at most 16 beats every beat is
+    // in an issued burst before the first W beat. Write data follows the
+    // bursts in order, so W beat n belongs to AW beat n.
+    int     job_chunks [0:MAX_JOBS-1];
+    longint job_issued_beats [0:MAX_JOBS-1];
+    bit     job_w_seen [0:MAX_JOBS-1];
+    int     burst_job [$];
+    longint burst_end [$];          // AW beats issued up to the end of the burst
+    longint aw_beats;
+    longint w_beats;
+
+    function automatic int dest_job(input longint addr);
+        for (int j = job_total - 1; j >= 0; j--)
+            if (addr >= (job_dest[j] & ~longint'(31)) && addr < job_dest[j] + job_length[j])
+                return j;
+        return -1;
+    endfunction
+
+    function automatic longint job_beats(input int job);
+        return ((job_dest[job] + job_length[job] - 1) >> 5) - (job_dest[job] >> 5) + 1;
+    endfunction
+
+    function automatic bit issued_ahead_job(input int job);
+        return job >= 0 && job_chunks[job] == 1 && job_cause[job] == CAUSE_NONE && job_length[job] > 0 &&
+               job_beats(job) <= 16;
+    endfunction
+
+    task automatic first_w_beat(input int job, input bit before_burst);
+        if (!issued_ahead_job(job) || job_w_seen[job])
+            return;
+        job_w_seen[job] = 1;
+        if (before_burst || job_issued_beats[job] < job_beats(job))
+            fail($sformatf("job %0d (%s): first W beat with %0d of its %0d beats in issued bursts", job, job_name[job],
+                           job_issued_beats[job], job_beats(job)));
+    endtask
+
+    initial begin
+        aw_beats = 0;
+        w_beats = 0;
+    end
+
+    always @(posedge aclk) begin
+        if (!aresetn) begin
+            burst_job.delete();
+            burst_end.delete();
+            aw_beats = 0;
+            w_beats = 0;
+        end else begin
+            if (wr_axi_awvalid && wr_axi_awready) begin
+                int job;
+                job = dest_job(longint'(wr_axi_awaddr));
+                if (job >= 0)
+                    job_issued_beats[job] += longint'(wr_axi_awlen) + 1;
+                if (w_beats > aw_beats)
+                    first_w_beat(job, 1);
+                aw_beats += longint'(wr_axi_awlen) + 1;
+                burst_job.push_back(job);
+                burst_end.push_back(aw_beats);
+            end
+            if (wr_axi_wvalid && wr_axi_wready) begin
+                while (burst_end.size() > 0 && burst_end[0] <= w_beats) begin
+                    void'(burst_job.pop_front());
+                    void'(burst_end.pop_front());
+                end
+                if (burst_end.size() > 0)
+                    first_w_beat(burst_job[0], 0);
+                w_beats++;
+            end
+        end
+    end
+
     // FAILURE
     task automatic fail(input string message);
         $display("ERROR %0.3f ns test %s: %s", $realtime, test, message);
@@ -478,6 +552,9 @@ module lacewing_tb;
         job_header_fault[job] = header_fault;
         job_engine[job] = -1;
         job_write[job] = -1;
+        job_chunks[job] = 0;
+        job_issued_beats[job] = 0;
+        job_w_seen[job] = 0;
         if (reserve > 0)
             write_memory.add_job(name, dest, length, reserve, kind, job_write[job]);
     endtask
@@ -511,6 +588,7 @@ module lacewing_tb;
         if (cause_override >= 0)
             cause = cause_override;
         new_job(name, longint'(info[0]), length, cause, header_fault, cause == CAUSE_NONE ? COMPLETE : STOPPABLE, job);
+        job_chunks[job] = int'(info[3]);
         if (name.len() == 11 && name.substr(0, 9) == "bad_engine")
             job_engine[job] = name.substr(10, 10).atoi();
         read_memory.load({folder, "source.hex"}, job_source[job]);
@@ -668,6 +746,9 @@ module lacewing_tb;
         run_batch(names, 1, 200000.0);
         names = '{"len9", "len1", "len8", "len3", "len7", "lengths", "len1", "len1"};
         run_batch(names, 0, 100000.0);
+        names = '{"len44", "len130", "len300", "len480", "len300", "len44", "len480", "len130",
+                  "len480", "len44", "len130", "len300"};
+        run_batch(names, 1, 100000.0);
     endtask
 
     task automatic run_workload();
@@ -1007,6 +1088,68 @@ module lacewing_tb;
             write_memory.set_expect(job_dest[job] + i, output_bytes[i]);
     endtask
 
+    // Chunks of random bytes, each a literal run of offsets[c] bytes and then
+    // one match at that offset up to lengths[c], or literals alone where the
+    // offset is not below the length.
+    task automatic build_chunk_job(input string name, input int lengths [$], input int offsets [$], output int job);
+        byte unsigned source [$];
+        byte unsigned output_bytes [$];
+        byte unsigned chunk_out [0:4095];
+        foreach (lengths[c]) begin
+            int out_len;
+            int literals;
+            int match;
+            int rest;
+            byte unsigned commands [$];
+            out_len = lengths[c];
+            literals = offsets[c] < out_len ? offsets[c] : out_len;
+            match = out_len - literals;
+            commands.push_back(8'({4'(literals < 15 ? literals : 15), 4'(match == 0 ? 0 : (match - 4 < 15 ? match - 4 : 15))}));
+            if (literals >= 15) begin
+                rest = literals - 15;
+                while (rest >= 255) begin
+                    commands.push_back(8'd255);
+                    rest -= 255;
+                end
+                commands.push_back(8'(rest));
+            end
+            if (match > 0) begin
+                commands.push_back(8'(literals));
+                commands.push_back(8'(literals >> 8));
+                if (match - 4 >= 15) begin
+                    rest = match - 19;
+                    while (rest >= 255) begin
+                        commands.push_back(8'd255);
+                        rest -= 255;
+                    end
+                    commands.push_back(8'(rest));
+                end
+            end
+            for (int i = 0; i < literals; i++)
+                chunk_out[i] = 8'($urandom);
+            for (int i = literals; i < out_len; i++)
+                chunk_out[i] = chunk_out[i - literals];
+
+            for (int i = 0; i < 8; i++)
+                source.push_back(8'(({32'd0, 3'd0, 13'(commands.size()), 3'd0, 13'(literals), 3'd0, 13'(out_len)} >> (8 * i))));
+            for (int i = 0; i < literals; i++)
+                source.push_back(chunk_out[i]);
+            while (source.size() % 8 != 0)
+                source.push_back(8'($urandom));
+            foreach (commands[i])
+                source.push_back(commands[i]);
+            while (source.size() % 8 != 0)
+                source.push_back(8'($urandom));
+            for (int i = 0; i < out_len; i++)
+                output_bytes.push_back(chunk_out[i]);
+        end
+        new_job(name, source.size(), output_bytes.size(), CAUSE_NONE, 0, COMPLETE, job);
+        foreach (source[i])
+            read_memory.poke_byte(job_source[job] + i, source[i]);
+        foreach (output_bytes[i])
+            write_memory.set_expect(job_dest[job] + i, output_bytes[i]);
+    endtask
+
     task automatic run_banks();
         int first;
         int job;
@@ -1026,6 +1169,29 @@ module lacewing_tb;
         for (int j = first; j < job_total; j++)
             check_output(j);
         $display("%0.3f ns: bank collision jobs done", $realtime);
+
+        // SLOT REUSE UNDER LOAD
+        // A 1 KiB literal chunk, then two short chunks that share the next
+        // engine, then 4 KiB chunks with window copies on the other engines.
+        // The second short chunk writes word j only after the drain has
+        // retired word j of the first, so its writes meet the drain on the
+        // same slot while the long chunks write. The first chunk's length and
+        // the short chunks' word count are swept.
+        set_fabric(20, 20, 0, 0, 2, 2);
+        for (int k = 0; k < 48; k++) begin
+            int lengths [$];
+            int offsets [$];
+            int words;
+            words = 1 + k % 4;
+            lengths = '{1024 + 8 * (k / 4), 8 * words, 8 * words, 4096, 4096, 4096};
+            offsets = '{4096, 4096, 4096, 96 + 8 * (k % 3), 200, 136};
+            build_chunk_job($sformatf("slot_reuse%0d", k), lengths, offsets, job);
+            push_job(job, 0);
+            wait_idle(100000.0, "slot reuse job");
+            check_output(job);
+        end
+        check_done_count("slot reuse jobs");
+        $display("%0.3f ns: slot reuse jobs done", $realtime);
     endtask
 
     task automatic run_delta();

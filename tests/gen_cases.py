@@ -354,6 +354,13 @@ def size_cases():
         job.steps(chunks[length]())
     cases.append(job.case("lengths"))
 
+    # one-chunk jobs of up to 16 write beats at any destination alignment
+    rng = random.Random("short_jobs")
+    for length in (44, 130, 300, 480):
+        job = Job()
+        job.steps(parse(mixed_data(rng, length)))
+        cases.append(job.case(f"len{length}"))
+
     rng = random.Random("match_ext")
     job = Job()
     job.steps([
