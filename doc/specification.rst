@@ -111,7 +111,12 @@ applied to a copy by ``make delta-src``). In the engine:
   bytes a cycle for ``d`` under 8.
 - In the execute stage each literal lane adds, modulo 256, the byte that a
   match lane with the same source would copy. Both operands come from
-  registers, so each lane has one 8-bit adder and no chain.
+  registers, so each lane has one 8-bit adder and no chain. For a near or
+  bypass source the added bytes are picked into a register of their own in
+  the cycle in which the plan register loads, from the bypass and that
+  cycle's output, in the way the bypass shift picks its bytes. A window
+  source adds the read stream's aligned word. No adder therefore sits in
+  the bypass loop.
 
 Chunks without the flag run cycle for cycle as in the base revision. In a
 delta chunk, each token with both literals and a match costs one more decode

@@ -116,15 +116,17 @@
          .push_bank     (push_bank),
          .push_row      (push_row)
      );
-@@ -413,6 +422,7 @@
+@@ -413,6 +422,9 @@
      wire        plan_window;
      wire [5:0]  plan_far;
      wire [31:0] plan_near;
 +    wire        plan_delta;
++    wire        source_load;
++    wire [6:0]  source_shift;
      wire [63:0] literal_view;
      wire [3:0]  literal_count;
      wire        window_valid;
-@@ -432,6 +442,7 @@
+@@ -432,6 +444,7 @@
          .push_match    (push_match),
          .push_kind     (push_kind),
          .push_distance (push_distance),
@@ -132,21 +134,25 @@
          .room          (plan_room),
          .advance       (advance),
          .plan_valid    (plan_valid),
-@@ -442,7 +453,8 @@
+@@ -442,7 +455,10 @@
          .plan_kind     (plan_kind),
          .plan_window   (plan_window),
          .plan_far      (plan_far),
 -        .plan_near     (plan_near)
 +        .plan_near     (plan_near),
-+        .plan_delta    (plan_delta)
++        .plan_delta    (plan_delta),
++        .source_load   (source_load),
++        .source_shift  (source_shift)
      );
  
      lzd_engine_literal literal (
-@@ -510,6 +522,7 @@
+@@ -510,6 +526,9 @@
          .plan_kind    (plan_kind),
          .plan_far     (plan_far),
          .plan_near    (plan_near),
 +        .plan_delta   (plan_delta),
++        .source_load  (source_load),
++        .source_shift (source_shift),
          .literal_view (literal_view),
          .window_view  (window_view),
          .recent       (recent)
@@ -317,35 +323,78 @@
  
 --- a/rtl/lzd_engine_execute.v
 +++ b/rtl/lzd_engine_execute.v
-@@ -7,6 +7,7 @@
+@@ -7,6 +7,9 @@
      input      [1:0]   plan_kind,
      input      [5:0]   plan_far,
      input      [31:0]  plan_near,
 +    input              plan_delta,
++    input              source_load,     // the plan register loads this cycle
++    input      [6:0]   source_shift,    // newest-byte index of the next cycle's lane 0 source
      input      [63:0]  literal_view,
      input      [63:0]  window_view,
      output     [119:0] recent           // newest 15 output bytes, newest in byte 0
-@@ -22,6 +23,7 @@
+@@ -19,9 +22,13 @@
+     // taking byte far + 7 - i.
+     wire [63:0] far_shifted = bypass[{plan_far, 3'b000} +: 64];
+ 
++    reg [63:0] delta_source;            // added bytes of a bypass or near source
++
      reg [63:0] out;
      reg [7:0]  near_byte;
      reg [7:0]  match_byte;
++    reg [7:0]  source_byte;
 +    reg [7:0]  delta_byte;
      integer    lane;
  
      always @(*) begin
-@@ -35,7 +37,11 @@
+@@ -35,7 +42,12 @@
                  2'd2: match_byte = far_shifted[8*(7-lane) +: 8];
                  default: match_byte = window_view[8*lane +: 8];
              endcase
 -            out[8*lane +: 8] = plan_literal[lane] ? literal_view[8*lane +: 8] : match_byte;
 +            // A delta literal adds the byte that a match of the same source
-+            // would copy. Both operands come from registers, so only one byte
-+            // adder sits inside the bypass loop.
-+            delta_byte = literal_view[8*lane +: 8] + (plan_delta ? match_byte : 8'd0);
++            // would copy, taken from registers only, so no adder enters the
++            // bypass loop.
++            source_byte = (plan_kind == 2'd3) ? window_view[8*lane +: 8] : delta_source[8*lane +: 8];
++            delta_byte = literal_view[8*lane +: 8] + (plan_delta ? source_byte : 8'd0);
 +            out[8*lane +: 8] = plan_literal[lane] ? delta_byte : match_byte;
          end
      end
  
+@@ -57,6 +69,33 @@
+             bypass <= joined_shifted;
+     end
+ 
++    // DELTA SOURCE
++    // The bytes that the next cycle's delta literals add are picked one
++    // cycle ahead. Lane i takes byte source_shift - i of {bypass,
++    // out_reversed}, which is this cycle's output below index 8 and the
++    // bypass above. After the bypass select only an 8-way select of the
++    // output follows, in the place of the bypass shift.
++    wire [631:0] bypass_padded = {bypass, 120'd0};
++    wire [63:0]  source_window = bypass_padded[{source_shift, 3'b000} +: 64];
++
++    reg [63:0] source_next;
++    reg [6:0]  source_index;
++
++    always @(*) begin
++        for (lane = 0; lane < 8; lane = lane + 1) begin
++            source_index = source_shift - lane[6:0];
++            if (source_index < 7'd8)
++                source_next[8*lane +: 8] = out_reversed[8*source_index[2:0] +: 8];
++            else
++                source_next[8*lane +: 8] = source_window[8*(7-lane) +: 8];
++        end
++    end
++
++    always @(posedge data_clk) begin
++        if (source_load)
++            delta_source <= source_next;
++    end
++
+     assign recent = bypass[119:0];
+ 
+ endmodule
 --- a/rtl/lzd_engine_plan.v
 +++ b/rtl/lzd_engine_plan.v
 @@ -9,6 +9,7 @@
@@ -356,17 +405,19 @@
      output            room,             // space for one more copy
      input             advance,
      output reg        plan_valid,
-@@ -19,7 +20,8 @@
+@@ -19,7 +20,10 @@
      output reg [1:0]  plan_kind,
      output reg        plan_window,
      output reg [5:0]  plan_far,
 -    output reg [31:0] plan_near
 +    output reg [31:0] plan_near,
-+    output reg        plan_delta        // literal lanes add the source bytes
++    output reg        plan_delta,       // literal lanes add the source bytes
++    output            source_load,      // plan register loads this cycle
++    output     [6:0]  source_shift      // newest-byte index of the next plan's lane 0 source
  );
  
      // COPY QUEUE
-@@ -30,6 +32,7 @@
+@@ -30,6 +34,7 @@
      reg [12:0]         queue_match [0:DEPTH-1];
      reg [1:0]          queue_kind [0:DEPTH-1];
      reg [5:0]          queue_distance [0:DEPTH-1];
@@ -374,7 +425,7 @@
      reg [DEPTH_BITS-1:0] queue_head;
      reg [DEPTH_BITS-1:0] queue_tail;
      reg [DEPTH_BITS:0]   queue_count;
-@@ -42,27 +45,36 @@
+@@ -42,27 +47,41 @@
              queue_match[queue_tail] <= push_match;
              queue_kind[queue_tail] <= push_kind;
              queue_distance[queue_tail] <= push_distance;
@@ -394,6 +445,7 @@
      reg [12:0] match_left;
      reg [1:0]  source_kind;
      reg [5:0]  source_distance;
++    reg [5:0]  source_reach;            // source offset less one
  
 -    wire       full = literal_left[12:3] != 10'd0;
 -    wire [3:0] take = full ? 4'd8 : {1'b0, literal_left[2:0]};
@@ -419,10 +471,14 @@
 +    wire        sourced = (match_now != 4'd0) | current_delta;
 +    wire        step = current & (~plan_valid | advance);
 +    wire        load = (~current | (step & last)) & (queue_count != {(DEPTH_BITS+1){1'b0}});
++
++    // Near distances are the offset itself, bypass distances the offset less 8
++    wire [5:0]  queue_reach = (queue_kind[queue_head] == 2'd1) ? {3'd0, queue_distance[queue_head][2:0]} - 6'd1 :
++                              queue_distance[queue_head] + 6'd7;
  
      always @(posedge clk) begin
          if (rst | clear | start) begin
-@@ -90,12 +102,13 @@
+@@ -90,12 +109,14 @@
          if (load) begin
              literal_left <= queue_literals[queue_head];
              match_left <= queue_match[queue_head];
@@ -430,6 +486,7 @@
              if (queue_kind[queue_head] != 2'd0) begin
                  source_kind <= queue_kind[queue_head];
                  source_distance <= queue_distance[queue_head];
++                source_reach <= queue_reach;
              end
          end else if (step) begin
 -            literal_left <= full ? literal_left - 13'd8 : 13'd0;
@@ -437,7 +494,7 @@
              match_left <= match_left - {9'd0, match_now};
          end
      end
-@@ -105,7 +118,8 @@
+@@ -105,7 +126,8 @@
      // its position, which is a literal lane of the same cycle or one of the
      // seven newest bypass bytes. Code bit 3 picks the literal lane. The
      // codes come straight from registers, because in a cycle of eight
@@ -447,7 +504,7 @@
      function [3:0] near_code;
          input [2:0] distance;
          input [2:0] first;
-@@ -126,9 +140,11 @@
+@@ -126,13 +148,25 @@
      reg [7:0]  literal_next;
      integer    lane;
  
@@ -460,7 +517,21 @@
              literal_next[lane] = lane < take;
          end
      end
-@@ -149,10 +165,11 @@
+ 
++    // DELTA SOURCE SHIFT
++    // The next plan's lane 0 source is byte reach of the bypass that it will
++    // see. After an advance that bypass has the current plan's output in
++    // front, gap bytes short of eight. A step without an advance finds the
++    // bypass settled.
++    wire [3:0] settle = plan_valid ? {1'b0, plan_gap} : 4'd8;
++
++    assign source_load = step;
++    assign source_shift = {1'b0, source_reach} + {3'd0, settle};
++
+     // PLAN REGISTER
+     always @(posedge clk) begin
+         if (rst | clear | start)
+@@ -149,10 +183,11 @@
              plan_gap <= 3'd0 - count[2:0];
              plan_take <= take;
              plan_literal <= literal_next;

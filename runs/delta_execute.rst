@@ -1,0 +1,148 @@
+Delta execute stage: bypass loop and delta throughput
+====================================================
+
+The timing-driven placement of the delta netlist in the base floorplan
+(flow at ``a16df11``) missed setup by 167 ps at SS, where the base at the
+same stage missed by 31 ps on a command decoder path. Every one of the 20
+worst endpoints was a bypass register of one engine's execute stage::
+
+    worst slack max -166.98
+    tns max -7449.69
+       -167.0     27  engine[2]   engine[2]   engine[2].copy_engine.execute.bypass[23]$_DFFE_PP_/D
+       -160.9     28  engine[2]   engine[2]   engine[2].copy_engine.execute.bypass[63]$_DFFE_PP_/D
+
+No bypass register is among the base's 20 worst endpoints at that stage
+(all of them have more than 14 ps of slack).
+
+Cause
+-----
+
+The worst path, timed again on the placed delta database with placement
+parasitics::
+
+      0.0  engine[2].copy_engine.plan.plan_far[0]/CLK
+    337.3  place21071/Y (BUFx2)       three buffers on the far select
+    667.3  _194312_/Y (NAND2x1)       far select of the bypass
+    916.4  _194461_/Y (XNOR2x2)       MAJx2 carry chain of the byte adder
+   1113.8  engine[2].copy_engine.execute.bypass[23]/D
+   -167.0  slack (946.8 required)
+
+The execute stage added ``literal_view + match_byte`` for a delta literal,
+and ``match_byte`` is the output of the bypass byte select (the far select
+by ``plan_far`` or the near select), not a register. The adder therefore sat
+between the bypass read and the bypass shift, and the loop was bypass, far
+select, 8-bit adder, lane select, shift, bypass. The carry chain alone took
+about 250 ps of it. The specification's delta section asks for both adder
+operands to come from registers.
+
+Fix
+---
+
+The delta patch gives the execute stage a 64-bit register of the added
+bytes (``delta_source``). It is loaded in the cycle in which the plan
+register loads, for the plan that is loaded. The plan stage keeps the source
+offset less one (``source_reach``) with each copy and forms
+``source_shift``, the index of the next plan's lane 0 source in the
+execute's newest bytes ``{bypass, out_reversed}``: the reach plus the
+current plan's gap, or plus 8 when no plan is executing and the bypass is
+settled. Lane ``i`` takes byte ``source_shift - i``, from this cycle's output
+through an 8-way select when that index is below 8 and from the bypass
+through a shifter otherwise. A literal with a window source adds the read
+stream's aligned word, which is a register already.
+
+The adder now has only registers at its inputs. The loop is again bypass,
+far or near select, lane select, shift, bypass, as in the base. The new
+paths are the bypass through the shifter into ``delta_source``, which does not
+pass the adder, and this cycle's output through the 8-way select into
+``delta_source``, which replaces the shift of the bypass loop with a select
+of the same depth.
+
+The behaviour is unchanged, and every delta case runs cycle for cycle as
+before (the workload takes 26,521 cycles before and after).
+
+Checks
+------
+
+======================================  ==============  ==============
+Run                                     before          after
+======================================  ==============  ==============
+delta bench, lock and design            pass            pass
+delta bench items                       15 of 16        15 of 16
+delta bench runs                        11 of 12 pass   11 of 12 pass
+delta workload, bytes a cycle per       2.47            2.47
+engine (``delta_asset_full``)
+base bench runs (``rtl/`` unchanged)    16 of 16        16 of 16
+base workload (``asset``)               4.17            4.17
+======================================  ==============  ==============
+
+The only failing delta run is the workload, on its throughput figure. Its
+output matched the reference byte for byte. Two changes to a scratch copy
+of the new RTL were run on ``test=delta``: a source index one byte off,
+and a shift that ignores an idle execute stage. Both failed at
+``delta_off1``, so the bench reaches both the select and the idle case.
+
+Throughput of the delta workload
+--------------------------------
+
+A probe in a scratch copy of the bench counted each engine's cycles on
+``asset`` and ``delta_asset_full``. The figures below are summed over the
+four engines, in engine-cycles:
+
+==========================================  ==========  ==================
+Engine cycles                               ``asset``   ``delta_asset_
+                                                        full``
+==========================================  ==========  ==================
+advancing, base rules                       39,007      36,393
+advancing, delta literals behind d under 8  \-          5,993 (6,122 B)
+advancing, delta literals behind d 8 to 64  \-          7,838 (15,439 B)
+advancing, delta literals behind d above    \-          7,611 (19,193 B)
+64
+waiting for the window read stream          13,437      25,949
+other stalls and empty plan                 1,855       1,591
+active in all                               54,299      85,375
+without a chunk, or waiting for the drain   12,097      24,141
+to start on the previous chunk
+==========================================  ==========  ==================
+
+A cycle model of the plan rules (offline, on the decoded case) reproduces
+the advancing cycles exactly (39,007 and 57,835) and splits the 18,828 extra
+ones:
+
+- 13,667 come from the two operations of a split token: each of the 14,667
+  tokens with literals after the first match ends its literal run in a
+  partial cycle, and its match starts on lane 0 of a new cycle.
+- 5,182 come from the ``d`` bytes a cycle rule. Nearly all of them are 36
+  literal runs behind offset 1 (5,933 bytes at one byte a cycle).
+
+The 12,512 extra cycles on the window read stream come from the 7,192 literal
+runs behind offsets above 64, each an entry of the read stream (19,184
+entries against 11,992). Of the waiting cycles, 15,513 wait for a read that
+has been sent and not returned, and the rest are the aligner's register
+cycle after the data arrives. No wait was for a bank read still busy, an
+unwritten word or a full tag window, and 21 were for a bank with the
+engine's own write pending. With runs of about 2.7 bytes from 1.2 words,
+each entry exposes the read latency that the eight tags cannot hide. In
+5,669 entries the first word is the last word of the entry before.
+
+The loss is therefore the specified behaviour, and the ``d`` bytes rule is the
+smallest part of it. The specification's delta section sends the match of
+a split token as its own operation starting on lane 0, and lets a literal
+run behind an offset above 64 stall like a match. Both cost more than the
+``d`` bytes rule. No change within those rules recovers much. An entry that
+keeps its predecessor's last word would save a read for 5,669 entries, and
+a match packed behind the last literals of its token would save up to
+13,667 cycles. The second changes the specification's split rule and needs
+a review of the architecture. Neither was made. Even with both, each
+literal run behind an offset above 64 stays an entry of its own.
+
+Not run
+-------
+
+- Synthesis of the changed delta RTL, and timing of its execute stage on
+  the synthesized netlist, were not run: a detailed route of the base held
+  nearly all of the machine's memory for the whole time (less than 1 GB
+  available, 27 GB of swap in use), and no Yosys or OpenROAD run was started
+  beside it. The bypass loop is therefore not yet measured after the change.
+- Placement of the changed netlist was not run, for the same reason.
+- The gain of keeping a read stream entry's last word for the next entry
+  was not measured.
