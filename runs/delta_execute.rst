@@ -1,5 +1,5 @@
 Delta execute stage: bypass loop and delta throughput
-====================================================
+=====================================================
 
 The timing-driven placement of the delta netlist in the base floorplan
 (flow at ``a16df11``) missed setup by 167 ps at SS, where the base at the
@@ -21,7 +21,7 @@ The worst path, timed again on the placed delta database with placement
 parasitics::
 
       0.0  engine[2].copy_engine.plan.plan_far[0]/CLK
-    337.3  place21071/Y (BUFx2)       three buffers on the far select
+    337.3  place21071/Y (BUFx2)       three placement buffers on plan_far
     667.3  _194312_/Y (NAND2x1)       far select of the bypass
     916.4  _194461_/Y (XNOR2x2)       MAJx2 carry chain of the byte adder
    1113.8  engine[2].copy_engine.execute.bypass[23]/D
@@ -32,8 +32,8 @@ and ``match_byte`` is the output of the bypass byte select (the far select
 by ``plan_far`` or the near select), not a register. The adder therefore sat
 between the bypass read and the bypass shift, and the loop was bypass, far
 select, 8-bit adder, lane select, shift, bypass. The carry chain alone took
-about 250 ps of it. The specification's delta section asks for both adder
-operands to come from registers.
+about 250 ps of it. The delta literals section of the specification asks
+for both adder operands to come from registers.
 
 Fix
 ---
@@ -52,34 +52,42 @@ stream's aligned word, which is a register already.
 
 The adder now has only registers at its inputs. The loop is again bypass,
 far or near select, lane select, shift, bypass, as in the base. The new
-paths are the bypass through the shifter into ``delta_source``, which does not
-pass the adder, and this cycle's output through the 8-way select into
-``delta_source``, which replaces the shift of the bypass loop with a select
-of the same depth.
+paths are the bypass through the shifter into ``delta_source``, which does
+not pass the adder, and this cycle's output through the 8-way select into
+``delta_source``. That select stands where the bypass shift stands in the
+loop, and it has eight inputs as the shift does. None of these paths has
+been timed yet (see below).
 
-The behaviour is unchanged, and every delta case runs cycle for cycle as
-before (the workload takes 26,521 cycles before and after).
+The behaviour is unchanged. The delta workload takes 26,521 cycles before
+and after.
 
 Checks
 ------
 
-======================================  ==============  ==============
-Run                                     before          after
-======================================  ==============  ==============
-delta bench, lock and design            pass            pass
-delta bench items                       15 of 16        15 of 16
-delta bench runs                        11 of 12 pass   11 of 12 pass
-delta workload, bytes a cycle per       2.47            2.47
-engine (``delta_asset_full``)
-base bench runs (``rtl/`` unchanged)    16 of 16        16 of 16
-base workload (``asset``)               4.17            4.17
-======================================  ==============  ==============
+================================================  =============  =============
+Run                                               before         after
+================================================  =============  =============
+delta bench: lock and design                      pass           pass
+delta bench items                                 15 of 16       15 of 16
+delta bench runs                                  11 of 12 pass  11 of 12 pass
+delta workload, bytes a cycle per engine          2.47           2.47
+base bench items (``rtl/`` unchanged)             16 of 16       16 of 16
+base workload, bytes a cycle per engine           4.17           4.17
+================================================  =============  =============
 
-The only failing delta run is the workload, on its throughput figure. Its
-output matched the reference byte for byte. Two changes to a scratch copy
-of the new RTL were run on ``test=delta``: a source index one byte off,
-and a shift that ignores an idle execute stage. Both failed at
+The delta workload runs ``delta_asset_full`` and the base workload runs
+``asset``. The after column ran on the later testbench, whose ``format_b``
+run has four more one-chunk cases. The only failing delta run is the
+workload, on its throughput figure, which ``signoff/pending`` lists as
+open. Its output matched the reference byte for byte.
+
+Two changes to a scratch copy of the new RTL were run on ``test=delta``: a
+source index one byte off, and a shift that ignores an idle execute stage. Both failed at
 ``delta_off1``, so the bench reaches both the select and the idle case.
+Three random jobs of 30 chunks each (offsets 1 to 400, short runs, 85% of
+the chunks delta-coded, made by a scratch script and not kept as cases)
+also decoded correctly on the new RTL. The bench itself has no random
+delta traffic, only the fixed delta cases and the workload.
 
 Throughput of the delta workload
 --------------------------------
@@ -88,21 +96,21 @@ A probe in a scratch copy of the bench counted each engine's cycles on
 ``asset`` and ``delta_asset_full``. The figures below are summed over the
 four engines, in engine-cycles:
 
-==========================================  ==========  ==================
-Engine cycles                               ``asset``   ``delta_asset_
-                                                        full``
-==========================================  ==========  ==================
-advancing, base rules                       39,007      36,393
-advancing, delta literals behind d under 8  \-          5,993 (6,122 B)
-advancing, delta literals behind d 8 to 64  \-          7,838 (15,439 B)
-advancing, delta literals behind d above    \-          7,611 (19,193 B)
-64
-waiting for the window read stream          13,437      25,949
-other stalls and empty plan                 1,855       1,591
-active in all                               54,299      85,375
-without a chunk, or waiting for the drain   12,097      24,141
-to start on the previous chunk
-==========================================  ==========  ==================
+=============================================  =========  ======================
+Engine cycles                                  ``asset``  ``delta_asset_full``
+=============================================  =========  ======================
+advancing by the base rules                    39,007     36,393
+advancing, delta literals behind d under 8     \-         5,993 (6,122 bytes)
+advancing, delta literals behind d 8 to 64     \-         7,838 (15,439 bytes)
+advancing, delta literals behind d above 64    \-         7,611 (19,193 bytes)
+waiting for the window read stream             13,437     25,949
+other stalls, plan empty                       1,855      1,591
+active in all                                  54,299     85,375
+idle, no chunk or previous chunk not drained   12,097     24,141
+=============================================  =========  ======================
+
+Idle means that the engine had no chunk, or that the drain had not yet
+started on its previous chunk.
 
 A cycle model of the plan rules (offline, on the decoded case) reproduces
 the advancing cycles exactly (39,007 and 57,835) and splits the 18,828 extra
@@ -122,18 +130,25 @@ cycle after the data arrives. No wait was for a bank read still busy, an
 unwritten word or a full tag window, and 21 were for a bank with the
 engine's own write pending. With runs of about 2.7 bytes from 1.2 words,
 each entry exposes the read latency that the eight tags cannot hide. In
-5,669 entries the first word is the last word of the entry before.
+5,669 entries the first word is the last word of the entry before, read a
+second time, and these entries hold 12,693 of the waiting cycles, nearly
+all of them in their first frame.
 
 The loss is therefore the specified behaviour, and the ``d`` bytes rule is the
 smallest part of it. The specification's delta section sends the match of
 a split token as its own operation starting on lane 0, and lets a literal
 run behind an offset above 64 stall like a match. Both cost more than the
-``d`` bytes rule. No change within those rules recovers much. An entry that
-keeps its predecessor's last word would save a read for 5,669 entries, and
-a match packed behind the last literals of its token would save up to
-13,667 cycles. The second changes the specification's split rule and needs
-a review of the architecture. Neither was made. Even with both, each
-literal run behind an offset above 64 stays an entry of its own.
+``d`` bytes rule. One change stays within those rules: the read stream
+could keep an entry's last word for the next entry when that starts on the
+same word, instead of reading it again. That would save at most the 12,693
+waiting cycles above, about 3,200 cycles an engine, which would bring the
+figure to about 2.8 if the run shortened by as much. It changes the read
+stream's tag accounting, whose paths already had only 11 ps of slack in the
+base placement, and was not made. A match packed behind the last literals
+of its token would save up to 13,667 cycles, but that changes the
+specification's split rule and needs a review of the architecture. Even
+with both, each literal run behind an offset above 64 stays an entry of its
+own, and by the same estimate the figure would be about 3.3.
 
 Not run
 -------
@@ -141,8 +156,8 @@ Not run
 - Synthesis of the changed delta RTL, and timing of its execute stage on
   the synthesized netlist, were not run: a detailed route of the base held
   nearly all of the machine's memory for the whole time (less than 1 GB
-  available, 27 GB of swap in use), and no Yosys or OpenROAD run was started
-  beside it. The bypass loop is therefore not yet measured after the change.
+  available and up to 41 GB of swap in use), and no Yosys or OpenROAD run
+  was started beside it. The bypass loop is therefore not yet measured after the change.
 - Placement of the changed netlist was not run, for the same reason.
-- The gain of keeping a read stream entry's last word for the next entry
-  was not measured.
+- Keeping a read stream entry's last word for the next entry was not
+  built, so its gain is a bound from the waiting cycles only.
