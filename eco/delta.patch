@@ -361,7 +361,7 @@
          end
      end
  
-@@ -57,6 +69,33 @@
+@@ -57,6 +69,47 @@
              bypass <= joined_shifted;
      end
  
@@ -371,8 +371,22 @@
 +    // out_reversed}, which is this cycle's output below index 8 and the
 +    // bypass above. After the bypass select only an 8-way select of the
 +    // output follows, in the place of the bypass shift.
-+    wire [631:0] bypass_padded = {bypass, 120'd0};
-+    wire [63:0]  source_window = bypass_padded[{source_shift, 3'b000} +: 64];
++    // The shifter picks an aligned 16-byte block first and the bytes within
++    // it second, because one shift by the whole index took about 2,300 more
++    // cells an engine in synthesis.
++    wire [639:0] bypass_padded = {8'd0, bypass, 120'd0};
++
++    reg [127:0] source_block;
++    integer     group;
++
++    always @(*) begin
++        source_block = bypass_padded[127:0];
++        for (group = 1; group < 9; group = group + 1)
++            if (source_shift[6:3] == group[3:0])
++                source_block = bypass_padded[64*group +: 128];
++    end
++
++    wire [63:0] source_window = source_block[{source_shift[2:0], 3'b000} +: 64];
 +
 +    reg [63:0] source_next;
 +    reg [6:0]  source_index;

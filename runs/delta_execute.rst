@@ -55,11 +55,43 @@ far or near select, lane select, shift, bypass, as in the base. The new
 paths are the bypass through the shifter into ``delta_source``, which does
 not pass the adder, and this cycle's output through the 8-way select into
 ``delta_source``. That select stands where the bypass shift stands in the
-loop, and it has eight inputs as the shift does. None of these paths has
-been timed yet (see below).
+loop, and it has eight inputs as the shift does. The bypass part of the
+source picks an aligned 16-byte block first and the bytes within it
+second. A single shift by the whole index gave 199,043 cells, against
+190,005 with the two steps.
 
 The behaviour is unchanged. The delta workload takes 26,521 cycles before
 and after.
+
+Synthesis
+---------
+
+``make delta-synth`` (``flow/synth.tcl``) was run on the changed RTL, and
+the three netlists were timed with OpenSTA at SS without wires (ideal
+clock, 30 ps setup uncertainty, ``scan_en`` and ``scan_mode`` low):
+
+============================================  ========  ==============  =============
+Figure                                        base      delta before    delta after
+============================================  ========  ==============  =============
+worst path into a bypass register, slack      +362.8    +67.8           +278.3
+levels of that path                           17        27              22
+bypass register to bypass register, slack     +459.0    +122.5          +431.1
+worst path into ``delta_source``, slack       \-        \-              +237.3
+worst aclk path of the design, slack          +32.9     +43.2           +33.2
+cells                                         180,270   182,405         190,005
+cell area (um2)                               33,807    34,152          35,007
+============================================  ========  ==============  =============
+
+Slack is in ps. The base and the delta before are the synthesized
+netlists of the flow on main. The worst path into the bypass now starts at
+``plan_kind`` and runs through the source select and the adder, both fed
+by registers, then the lane select and the shift. The bypass loop itself
+has 28 ps less slack than the base's on these netlists, against 337 ps
+less before. The worst path of the whole design is a header or command
+decoder path in all three netlists. The change costs 7,600 cells and 855
+um2 of cell area, about 1.7 points of utilization in the frozen
+outline, on top of the 56.4% that the delta was estimated at.
+
 
 Checks
 ------
@@ -153,11 +185,8 @@ own, and by the same estimate the figure would be about 3.3.
 Not run
 -------
 
-- Synthesis of the changed delta RTL, and timing of its execute stage on
-  the synthesized netlist, were not run: a detailed route of the base held
-  nearly all of the machine's memory for the whole time (less than 1 GB
-  available and up to 41 GB of swap in use), and no Yosys or OpenROAD run
-  was started beside it. The bypass loop is therefore not yet measured after the change.
-- Placement of the changed netlist was not run, for the same reason.
+- Placement of the changed netlist was not run, so the figures above carry
+  no wires. The delta's 56% utilization target was not checked against
+  the larger netlist.
 - Keeping a read stream entry's last word for the next entry was not
   built, so its gain is a bound from the waiting cycles only.
