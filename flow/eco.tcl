@@ -135,6 +135,129 @@ foreach net [$block getNets] {
     }
 }
 
+# CLOCK LEAF SPLIT
+# Leaf nets below the bank ports' clock gates run 30 to 70 um along the
+# crowded channels, where the router takes them through lower layers at
+# about 50 ohm/um, and they reached 219 ps of slew at TT against 60 ps
+# (runs/route_balanced.rst). Their buffers slew in 10 ps, so the wire is the
+# cause. Each buffer-driven clock net with a sink over the limit at the slow
+# corner is cut along its longer side into groups, and every group but the
+# one at the buffer gets a buffer of its own at its centre, driven from the
+# same parent net. The sinks keep their level in the tree.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc split_clock_leaf {net groups index} {
+    global block
+    set buffer [[net_driver $net] getInst]
+    set master [$buffer getMaster]
+    set parent [[$buffer findITerm A] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set here [expr {$axis == 1 ? $buffer_x : $buffer_y}]
+
+    # Groups of about equal size, the one nearest the buffer kept on its net.
+    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    set parts {}
+    for {set start 0} {$start < [llength $sinks]} {incr start $size} {
+        lappend parts [lrange $sinks $start [expr {$start + $size - 1}]]
+    }
+    set kept 0
+    set best inf
+    for {set part 0} {$part < [llength $parts]} {incr part} {
+        set middle [lindex [lindex $parts $part] [expr {[llength [lindex $parts $part]] / 2}] $axis]
+        if {abs($middle - $here) < $best} {
+            set best [expr {abs($middle - $here)}]
+            set kept $part
+        }
+    }
+    set added 0
+    for {set part 0} {$part < [llength $parts]} {incr part} {
+        if {$part == $kept} {
+            continue
+        }
+        set members [lindex $parts $part]
+        set sum_x 0
+        set sum_y 0
+        foreach sink $members {
+            incr sum_x [lindex $sink 1]
+            incr sum_y [lindex $sink 2]
+        }
+        set name clkbuf_split_${index}_$part
+        set inst [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block clknet_split_${index}_$part]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $parent
+        [$inst findITerm Y] connect $output
+        $inst setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $inst setPlacementStatus PLACED
+        foreach sink $members {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr added
+    }
+    return $added
+}
+
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+sta::set_cmd_scene func_slow
+set worst_of {}
+foreach pin [get_pins -hierarchical -filter "is_clock==1" *] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew <= $clock_slew_limit} {
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set name [$net getName]
+    if {![dict exists $worst_of $name] || [dict get $worst_of $name] < $slew} {
+        dict set worst_of $name $slew
+    }
+}
+set split_lines {}
+set split_nets 0
+set split_buffers 0
+dict for {name slew} $worst_of {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend split_lines [format "%-72s %6.1f ps  not split: no clock buffer drives it" $name $slew]
+        continue
+    }
+    # The wire's slew falls with about the square of its length.
+    set groups [expr {min(4, int(ceil(sqrt($slew / (0.75 * $clock_slew_limit)))))}]
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    set added [split_clock_leaf $net $groups $split_nets]
+    incr split_nets
+    incr split_buffers $added
+    lappend split_lines [format "%-72s %6.1f ps  %d sinks in %d groups" $name $slew $sinks [expr {$added + 1}]]
+}
+report_to eco_clock_split.txt {
+    puts "clock nets over $clock_slew_limit ps at SS: [dict size $worst_of]"
+    puts "split: $split_nets nets, $split_buffers buffers added"
+    puts [join $split_lines "\n"]
+}
+puts "eco: $split_nets clock nets split with $split_buffers buffers"
+
 # REPAIR
 global_route -start_incremental
 repair_design
