@@ -39,6 +39,30 @@ clock_tree_synthesis -root_buf $buffer -buf_list $buffer \
     -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
     -balance_levels -repair_clock_nets
 
+# The instance terminal that drives a net, or "" for a net driven from a
+# port or not at all.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# A clock buffer placed at x y, driven from input, and its new output net.
+proc add_clock_buffer {name net_name input x y} {
+    global block buffer_master
+    set inst [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block $net_name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
 # Leaf nets of the tree below root: nets reached through buffers only, so
 # none lies behind a clock gate, that drive anything other than a buffer.
 proc clock_leaves {root} {
@@ -109,20 +133,10 @@ foreach entry $macro_clock_pins {
         if {$leaf eq ""} {
             error "no leaf of $root_name for $macro"
         }
-        foreach term [$leaf getITerms] {
-            if {[$term isOutputSignal]} {
-                set parent [[[$term getInst] findITerm A] getNet]
-            }
-        }
+        set parent [[[[net_driver $leaf] getInst] findITerm A] getNet]
         set index [dict size $buffer_of_macro]
-        set macro_buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
-        set macro_net [odb::dbNet_create $block clknet_macro_$index]
-        $macro_net setSigType CLOCK
-        [$macro_buffer findITerm A] connect $parent
-        [$macro_buffer findITerm Y] connect $macro_net
         lassign [$iterm getAvgXY] found x y
-        $macro_buffer setLocation $x $y
-        $macro_buffer setPlacementStatus PLACED
+        set macro_net [add_clock_buffer clkbuf_macro_$index clknet_macro_$index $parent $x $y]
         dict set buffer_of_macro $macro $macro_net
         lappend hookups [format "%-48s %-28s from %-32s %8.1f um" $macro clkbuf_macro_$index \
             [$parent getName] [ord::dbu_to_microns $distance]]

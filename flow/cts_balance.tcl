@@ -19,11 +19,9 @@ proc branch_head {net} {
         return [dict get $branch_heads $name]
     }
     set head ""
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+        set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
             set head $inst
@@ -50,12 +48,11 @@ proc branch_arrivals {} {
             continue
         }
         if {[[$inst getMaster] isBlock]} {
-            set head ""
-            foreach term [$net getITerms] {
-                if {[$term isOutputSignal]} {
-                    set head [$term getInst]
-                }
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                error "cts: macro [$inst getName] has no clock buffer"
             }
+            set head [$driver getInst]
         } else {
             set head [branch_head $net]
         }
@@ -69,20 +66,8 @@ proc branch_arrivals {} {
     return $branches
 }
 
-proc add_clock_buffer {input x y} {
-    global block buffer_master balance_buffers
-    set name "delaybuf_branch_[incr balance_buffers]"
-    set inst [odb::dbInst_create $block $buffer_master $name]
-    set output [odb::dbNet_create $block "${name}_net"]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $output
-}
-
 proc balance_branches {tolerance step} {
+    global balance_buffers
     estimate_parasitics -placement
     set branches [branch_arrivals]
     lassign [dict get $branches free] sum count
@@ -104,13 +89,12 @@ proc balance_branches {tolerance step} {
             set best ""
             set best_error $offset
             for {set level 0} {$level < 4} {incr level} {
-                set driver ""
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        set driver [$iterm getInst]
-                    }
+                set driver [net_driver $net]
+                if {$driver eq ""} {
+                    break
                 }
-                if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                set driver [$driver getInst]
+                if {![string match BUF* [[$driver getMaster] getName]]} {
                     break
                 }
                 set net [[$driver findITerm A] getNet]
@@ -134,7 +118,8 @@ proc balance_branches {tolerance step} {
             set net [$clock_pin getNet]
             $clock_pin disconnect
             for {set i 0} {$i < $count} {incr i} {
-                set net [add_clock_buffer $net $x $y]
+                set name delaybuf_branch_[incr balance_buffers]
+                set net [add_clock_buffer $name ${name}_net $net $x $y]
             }
             $clock_pin connect $net
             incr delayed
@@ -143,7 +128,6 @@ proc balance_branches {tolerance step} {
     puts [format "cts: branches to %.1f ps, %d taken from higher nets, %d delayed" $target $moved $delayed]
 }
 
-set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
 set balance_buffers 0
 sta::set_cmd_scene func_slow
 for {set round 0} {$round < 2} {incr round} {

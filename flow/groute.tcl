@@ -44,6 +44,17 @@ if {$::env(ROUTE_REPAIR)} {
     global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
     global_connect
     estimate_parasitics -global_routing
+
+    # Legalizing some 2,600 new buffers moves their neighbours, and the
+    # longer routes left 71 pins over the slew limit after the repair above
+    # had cleared all but one, so the last electrical repair runs on the
+    # routes after legalization.
+    global_route -start_incremental
+    repair_design
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
+    global_connect
+    estimate_parasitics -global_routing
 }
 report_to route_global_timing.txt {
     report_scene_slacks

@@ -121,15 +121,11 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 
     # The port buffer of scan_out takes the new last stage.
     set out_port [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set out_pin ""
-    foreach iterm [$out_port getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set out_pin [[$iterm getInst] findITerm A]
-        }
-    }
-    if {$out_pin eq ""} {
+    set out_driver [net_driver $out_port]
+    if {$out_driver eq ""} {
         error "scan: scan_out\[$chain\] has no port buffer"
     }
+    set out_pin [[$out_driver getInst] findITerm A]
 
     set walk [leaf_walk $insts]
     set old_nets [list [$out_pin getNet]]
@@ -153,15 +149,8 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
         if {[llength [$net getBTerms]]} {
             continue
         }
-        set driver ""
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } else {
-                incr loads
-            }
-        }
+        set driver [net_driver $net]
+        set loads [expr {[llength [$net getITerms]] - ($driver ne "")}]
         if {$loads || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             continue
         }
