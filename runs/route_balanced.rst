@@ -119,8 +119,20 @@ Own checks on the final database
   standard cells over 61,224 um2 of core less 10,487 um2 of macros),
   163,683 logic cells of 186,175 placed, signals on M1 to M7 on 187,544
   nets, 32,251 scan flip-flops all on a chain.
-- Clock report: fails at SS (spread 169.5 ps against 100 ps), and at TT
-  the 430 slew misses are open under ``clock_report.slew``.
+- Clock report: at SS the spread of 169.5 ps misses 100 ps, and at TT the
+  430 slew misses, both now open under ``clock_report.skew`` and
+  ``clock_report.slew``.
+- Views check (``make check-views`` on the views that ``make signoff``
+  wrote): passes at SS, TT and FF. Every input's setup arc equals the
+  block's own timing (0.00 ps as printed) and every output's clock-to-output is
+  within 0.41 ps. ``apb_pslverr``, 24 to 27 ps early in the model of the
+  first routed base, is now within 0.2 ps, so its pending row is dropped;
+  that base had no port buffers. Both written SDC files stand alone (1,592
+  port delays as plain numbers each).
+- Scan shift simulation on ``final.odb`` with the chain list after the
+  clock tree: ``SCAN PASS: 16 chains, 2209 cycles`` (15 ``aclk`` chains of
+  2,144 and 2,145, the ``pclk`` chain of 84).
+- Four-state simulation: ``FOURSTATE PASS``.
 
 What follows
 ------------
