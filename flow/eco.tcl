@@ -219,7 +219,14 @@ proc split_clock_leaf {net groups index} {
     return $added
 }
 
+# The cut is made inside an incremental global route, so that the new and
+# changed nets get routes, and then every net is estimated and the
+# extracted values read again: edits to the database outside repair leave
+# the parasitics inconsistent, and repair then refuses to start (EST-0104).
+# The cut nets keep their extracted values, which still hold the sinks that
+# left them, so their timing up to the ECO's own routes is pessimistic.
 set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+global_route -start_incremental
 sta::set_cmd_scene func_slow
 set worst_of {}
 foreach pin [get_pins -hierarchical -filter "is_clock==1" *] {
@@ -257,6 +264,15 @@ report_to eco_clock_split.txt {
     puts [join $split_lines "\n"]
 }
 puts "eco: $split_nets clock nets split with $split_buffers buffers"
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+foreach scene [get_scenes *] {
+    if {[string match *_slow $scene]} {
+        read_spef -corner $scene $::env(ECO_SPEF_SLOW)
+    } else {
+        read_spef -corner $scene $::env(ECO_SPEF_FAST)
+    }
+}
 
 # REPAIR
 global_route -start_incremental
