@@ -135,6 +135,15 @@ foreach net [$block getNets] {
     }
 }
 
+# REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_hold
+report_to eco_repair.txt {
+    report_scene_slacks
+}
+
 # CLOCK LEAF SPLIT
 # Leaf nets below the bank ports' clock gates run 30 to 70 um along the
 # crowded channels, where the router takes them through lower layers at
@@ -219,14 +228,7 @@ proc split_clock_leaf {net groups index} {
     return $added
 }
 
-# The cut is made inside an incremental global route, so that the new and
-# changed nets get routes, and then every net is estimated and the
-# extracted values read again: edits to the database outside repair leave
-# the parasitics inconsistent, and repair then refuses to start (EST-0104).
-# The cut nets keep their extracted values, which still hold the sinks that
-# left them, so their timing up to the ECO's own routes is pessimistic.
 set clock_slew_limit $::env(ECO_CLOCK_SLEW)
-global_route -start_incremental
 sta::set_cmd_scene func_slow
 set worst_of {}
 foreach pin [get_pins -hierarchical -filter "is_clock==1" *] {
@@ -264,24 +266,6 @@ report_to eco_clock_split.txt {
     puts [join $split_lines "\n"]
 }
 puts "eco: $split_nets clock nets split with $split_buffers buffers"
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-foreach scene [get_scenes *] {
-    if {[string match *_slow $scene]} {
-        read_spef -corner $scene $::env(ECO_SPEF_SLOW)
-    } else {
-        read_spef -corner $scene $::env(ECO_SPEF_FAST)
-    }
-}
-
-# REPAIR
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-repair_hold
-report_to eco_repair.txt {
-    report_scene_slacks
-}
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move.
