@@ -189,11 +189,9 @@ Chains                       Clock   Cells    Notes
 
 That makes 32,251 scan cells. ``SDFH`` has only an inverted output, so a
 chain of odd length inverts what it shifts. The test program must take the
-chain list and each chain's length from the delivered netlist. This list
-has not been through a shift simulation or a routed database yet. The last
-shift simulation ran on the routed base, with 15 ``aclk`` chains of 2,127
-and 2,128 and the ``pclk`` chain of 84: ``SCAN PASS: 16 chains, 2192
-cycles`` (``runs/base_full_pass.rst``).
+chain list and each chain's length from the delivered netlist. The shift
+simulation on the second routed base, with this list, gave ``SCAN PASS: 16
+chains, 2209 cycles`` (``runs/route_balanced.rst``).
 
 Power
 -----
@@ -220,7 +218,9 @@ routed base measured 3.73% of ``VDD`` (26.1 mV) and 3.56% of ``VSS``
 (24.9 mV), both at engine 0's command FIFO in the north-west. That was a
 static analysis fed at the 15 M9 pin shapes of each net, on the 21.6 um
 mesh (``runs/base_full_pass.rst``). The mesh has since been halved to 10.8 um.
-No routed database has been built with it, so its drop is not measured.
+The sign-off run on the second routed base, with the 10.8 um mesh and the
+same feed at the 29 M9 pin shapes of each net, measured 2.04% of ``VDD``
+and 1.98% of ``VSS`` (``runs/route_balanced.rst``).
 
 The 3% is the block's own share. The top's drop up to the M9 straps adds to
 the block's, so the top must hold its own drop within the share that the
@@ -261,10 +261,12 @@ SDC          ``func``,        as read by the block's own timing
   derate at every corner (``constraints/lacewing_common.sdc``), so every
   timing figure through the banks and FIFOs, in the views and in these
   notes, is an estimate.
-- The only views made so far are those of the routed base
-  (``runs/base_full_pass.rst``). They hold the netlist before the synthesis
-  fix, the 21.6 um mesh and the abutted bank rows, and they fail sign-off.
-  They can be used for a trial floorplan of the chip, but not for tape-out.
+- The current views are those of the second routed base
+  (``runs/route_balanced.rst``). ``make check-views`` holds each corner's
+  model to the block's own timing at 32 ports and passes at SS, TT and FF
+  (setup equal, clock-to-output within 0.41 ps), and both SDC files stand
+  alone. That base is not signed off, so the views serve a trial floorplan
+  of the chip, not tape-out.
 
 Engines and throughput
 ----------------------
