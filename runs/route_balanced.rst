@@ -134,6 +134,35 @@ Own checks on the final database
   2,144 and 2,145, the ``pclk`` chain of 84).
 - Four-state simulation: ``FOURSTATE PASS``.
 
+Sign-off run
+------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` (signoff 1.6d) on
+``final.odb`` and ``final.gds`` of this run. The groups as they ended::
+
+    PASS  lock, design, size, structure, equiv, bench (16 of 16),
+          coverage, mutants, gatesim (24 of 24), power, placement,
+          crossings, grid, drc, lvs, macros, parasitics, corners,
+          exceptions, sdc (23 of 23), constrained (19 of 19)
+    FAIL  rtl (6 of 7), ir (2 of 3): only on their stale pending rows
+    OPEN  slack (39 of 42), clocks (13 of 16), electrical (7 of 13)
+
+- rtl and ir fail only because their pending rows matched nothing
+  (``nothing fails under the pending row``): the logic check passes on the
+  routed netlist, and the static drop is 2.04% of ``VDD`` and 1.98% of
+  ``VSS`` (3.73% and 3.56% with the 21.6 um mesh). Both rows are removed.
+- slack: setup -65.05 ps at SS, 92 of 66,130 endpoints, -2.094 ns in all;
+  hold -7.8 ps at FF in func and shift, 45 endpoints, -0.10 ns. The
+  sign-off figure equals the flow's own to 0.1 ps.
+- clocks: 405 of 32,260 clock pins over 60 ps at TT (219.4 ps at worst),
+  and two port registers (bank 8's write data) 57.6 ps from the mean
+  ``aclk`` arrival against 50 ps.
+- electrical: 304 data pins over 320 ps at SS (449.7 ps at worst), 90 at
+  TT and 85 at FF. Capacitance and fanout pass, and every input port now
+  has its buffer.
+- drc ran the deck on 128 of the die's 640 windows and found nothing in the
+  judged rules.
+
 What follows
 ------------
 
