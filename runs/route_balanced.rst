@@ -138,19 +138,27 @@ Sign-off run
 ------------
 
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` (signoff 1.6d) on
-``final.odb`` and ``final.gds`` of this run. The groups as they ended::
+``final.odb`` and ``final.gds`` of this run. It took 1 h 39 min to its verdict, ``SIGNOFF FAIL lacewing (not signed
+off): 22 passed; failed: rtl, routing, ir; open: slack, clocks,
+electrical``::
 
     PASS  lock, design, size, structure, equiv, bench (16 of 16),
           coverage, mutants, gatesim (24 of 24), power, placement,
           crossings, grid, drc, lvs, macros, parasitics, corners,
-          exceptions, sdc (23 of 23), constrained (19 of 19)
-    FAIL  rtl (6 of 7), ir (2 of 3): only on their stale pending rows
+          exceptions, sdc (23 of 23), constrained (19 of 19), goals
+    FAIL  rtl (6 of 7), routing (5 of 6), ir (2 of 3): only on their
+          stale pending rows
     OPEN  slack (39 of 42), clocks (13 of 16), electrical (7 of 13)
 
-- rtl and ir fail only because their pending rows matched nothing
-  (``nothing fails under the pending row``): the logic check passes on the
-  routed netlist, and the static drop is 2.04% of ``VDD`` and 1.98% of
-  ``VSS`` (3.73% and 3.56% with the 21.6 um mesh). Both rows are removed.
+- rtl, routing and ir fail only because their pending rows matched
+  nothing (``nothing fails under the pending row``): the logic check
+  passes on the routed netlist, routing is clean (no spacing marker at the
+  bank rows), and the static drop is 2.04% of ``VDD`` and 1.98% of ``VSS``
+  (3.73% and 3.56% with the 21.6 um mesh). The three rows are removed, so
+  the misses left are the three open groups.
+- The record (``runs/signoff.csv``): setup -0.065053 ns, hold -0.007839 ns,
+  175.4 mW, 27,776.6 um2 of cells, 1,375,030 um of wire, 133,101 timed
+  endpoints.
 - slack: setup -65.05 ps at SS, 92 of 66,130 endpoints, -2.094 ns in all;
   hold -7.8 ps at FF in func and shift, 45 endpoints, -0.10 ns. The
   sign-off figure equals the flow's own to 0.1 ps.
