@@ -290,37 +290,28 @@ or the write port on its own.
 Not signed off
 --------------
 
-The one whole sign-off run, on the routed base, ended ``SIGNOFF FAIL`` with
-21 groups passed and rtl, routing, ir, slack, clocks and electrical failed
-(``runs/base_full_pass.rst``). The rows of ``signoff/pending``:
+The whole sign-off run on the second routed base ended ``SIGNOFF FAIL``
+with 22 groups passed (``runs/route_balanced.rst``). Logic check, routing,
+DRC, LVS, power grid and IR drop pass. The rows of ``signoff/pending``:
 
-- rtl: the routed base holds the netlist before the synthesis fix (4,590 of
-  32,031 registers differ from the RTL). The fix proves 32,225 of 32,225
-  registers and 2,060 of 2,060 macro inputs on the synthesized netlist, but
-  no routed base holds it yet.
-- routing: 8 M4 spacing markers where the bank rows abutted. The rows now
-  stand 0.48 um apart, not yet routed.
-- ir: 3.73% of ``VDD`` and 3.56% of ``VSS`` against 3%, with the 21.6 um mesh.
-  The 10.8 um mesh is not yet routed or measured.
-- slack: setup -252.5 ps at SS (467 endpoints) and hold -65.5 ps at FF on the
-  routed base. Repair on global routes reached -48.7 ps at SS with hold met
-  on the corrected netlist (``groute_keepdc``, ``runs/groute_repair.rst``).
-  That database was not detail-routed.
-- clocks: 196 ps of clock slew at TT on 512 clock pins against 60 ps, and
-  three port registers 55 to 59 ps from the mean against 50 ps, on the
-  routed base.
-- electrical: 1,082 data pins over the 320 ps slew limit at SS and 13 input
-  ports with no port buffer on the routed base. The flow now buffers the
-  ports and repairs on global routes, not yet routed.
-- clock_report.slew: 26 clock pins over 60 ps at TT on the balanced tree at
-  the clock-tree stage (``runs/cts_structure.rst``).
+- slack: setup -65.1 ps at SS on 92 endpoints, from bank 8's read
+  registers to the channel return registers, and hold -7.8 ps at FF on 45
+  endpoints.
+- clocks: 405 clock pins over 60 ps of slew at TT, up to 219.4 ps, on the
+  leaf nets below the bank ports' clock gates in the channels, and two port
+  registers 57.6 ps from the mean clock arrival against 50 ps.
+- electrical: 304 data pins over the 320 ps slew limit at SS.
+- clock_report.skew and clock_report.slew: the project's own clock report
+  on the same base (169.5 ps of ``aclk`` spread at SS, 430 pins over 60 ps
+  at TT).
+- The delta revision's workload on delta chunks runs at 2.47 bytes a cycle
+  per engine against 4 (``runs/delta_execute.rst``).
 
-Also open, from the README's status:
+Also open:
 
-- Detailed routing needs about 48 GB and a swap file, and the balanced tree
-  has not been routed, so every routed figure above predates it.
-- The ECO stage has not yet written a database (``runs/eco_stage.rst``).
-- The delta revision is placed in the base outline but not carried through
-  the clock tree or routed, so its utilization is an estimate and its views
-  do not exist yet.
-- Three mutants survive in the testbench's mutant check (``tb/README.rst``).
+- The ECO stage, which repairs the routed database and splits the slow
+  clock leaf nets, has not yet been judged by sign-off.
+- The delta revision is synthesized with its execute-stage fix but not
+  placed or routed in the base outline, so its utilization is an estimate
+  and its views do not exist yet.
+- Two mutants survive in the testbench's mutant check (``tb/README.rst``).
