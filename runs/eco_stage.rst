@@ -170,3 +170,51 @@ Not checked
 - Only the flow's own ``final.spef`` was read, for both corners, and the
   stage was not run through make.
 
+
+ECO on the second routed base, with the clock leaf split
+---------------------------------------------------------
+
+``make eco`` on ``final.odb`` of ``runs/route_balanced.rst`` (with its
+``final.spef`` for both corners), from a worktree at ``656abc3`` with
+``flow/eco.tcl`` of ``d8ac12f``, so that the earlier stages kept their
+signatures. Two first attempts stopped with ``EST-0104 inconsistent
+parasitics state`` at ``repair_design``: the clock leaf split edited the
+database after the estimate was on, and estimating and reading the
+extraction again after the split did not clear the estimator's list of
+invalid nets. The split now runs after repair.
+
+==================================  ==================================
+Figure                              this run
+==================================  ==================================
+Setup at SS, before and after       -65.1 ps, -42.3 ps (TNS -2.09 ns,
+repair (extraction, then estimates   -0.61 ns)
+for changed nets)
+Hold at FF, before and after        -7.8 ps, +15.0 ps
+Slew repair                         94 buffers on 67 nets
+Setup repair                        56 cells upsized, 16 buffers,
+                                    1 clone; RSZ-0062 left 5 endpoints
+Hold buffers                        192
+Clock nets split (over 60 ps at     63 nets, 67 buffers
+SS)
+Cells added, resized or moved       1,054, every pin with an access
+                                    point
+Nets routed again                   2,202 (84 of them stale wires on
+                                    a gcell line inside a pin)
+Router, pass 0                      10,003 markers in 1 h 0 min on 12
+                                    threads, 45.4 GB at the peak
+==================================  ==================================
+
+The router was stopped by hand at 10% of its second pass, because its
+remaining passes could not end in the time left, and the machine went to
+the delta's placement. So there is again no ``eco.odb``: no routed ECO,
+no extracted timing after it and no sign-off of it. Its first pass needed
+the same memory as the base's route although it routes 2,202 nets, which
+fits the reading in ``runs/route_memory.rst`` that the memory follows the
+regions, not the nets. ``eco.unrouted.odb`` (placed and globally routed
+ECO) stays in the build folder.
+
+- Repair saw the tree before the split, so the hold and setup repair of
+  this round does not count the split's new arrivals. A second ECO round on
+  the extraction of the routed ECO is needed in any case.
+- The slews after the split are not measured; the groups were sized for
+  about 45 ps of wire slew each by the square law in ``flow/eco.tcl``.
