@@ -190,3 +190,25 @@ Not run
   the larger netlist.
 - Keeping a read stream entry's last word for the next entry was not
   built, so its gain is a bound from the waiting cycles only.
+
+Placement with the fix
+----------------------
+
+``make delta-place THREADS=8`` from ``3dd7787`` (timing-driven placement
+of the delta netlist in the base floorplan), ``reports/place_timing.txt``::
+
+    worst slack max -18.86
+    tns max -52.41
+    -18.9     27  engine[2]  engine[2]  engine[2].copy_engine.command.index[12]$_SDFFE_PP0P_/D
+
+==========================  ============  ============  ============
+Figure at placement, SS     base          delta before  delta after
+==========================  ============  ============  ============
+WNS                         -31.1 ps      -167.0 ps     -18.9 ps
+TNS                         -0.12 ns      -7.45 ns      -0.05 ns
+Design area (placement)     36,188 um2    36,757 um2    37,386 um2
+==========================  ============  ============  ============
+
+No bypass register is among the worst endpoints any more; the worst paths
+end in the command reader and the input unit's header stage, as in the
+base. The delta has not been carried past placement.

@@ -48,3 +48,4 @@ groute_balanced,4,313.2 x 195.48,global route,-50.7,-445,-1.3,0,,,,on cts_balanc
 delta_execute,4,,synthesis,,,,,,35007,190005,delta literal operand in its own register (delta_source) so no adder sits in the bypass loop; OpenSTA at SS without wires: worst path into the bypass +278.3 ps (before +67.8 and base +362.8) and bypass loop +431.1 ps (base +459.0); 7600 cells and 855 um2 more than before; delta workload 2.47 B/cycle unchanged; not placed
 route_balanced,4,313.2 x 195.48,routed (flow extraction),-65.1,-2094,-7.8,0,0,28016,186175,on groute_balanced; detailed route 2 h 10 min on 12 threads and 47.3 GB at the peak; aclk spread 169.5 ps at SS and 430 clock pins over 60 ps at TT on extracted wires; utilization 55.2%
 eco_split,4,313.2 x 195.48,eco (stopped),-42.3,-607,15.0,,,,,ECO on route_balanced: repair then 63 clock nets split with 67 buffers; 2202 nets rerouted; router pass 0 10003 markers in 1 h at 45.4 GB; stopped in pass 1; no eco.odb
+delta_place_fix,4,313.2 x 195.48,placement,-18.9,-52,11.5,,,,,delta netlist with the delta operand register in the base floorplan; was -167.0 ps before the fix; not carried past placement
