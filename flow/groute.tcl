@@ -31,36 +31,42 @@ estimate_parasitics -global_routing
 report_to route_before_repair.txt {
     report_scene_slacks
 }
-if {$::env(ROUTE_REPAIR)} {
+# One repair round on the global routes: the edits in body, then
+# legalization, the routes of the moved cells and their parasitics again.
+proc repair_on_routes {body} {
+    global build
     global_route -start_incremental
-    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-    repair_hold
-    # Timing and hold repair leave some nets over the slew limit again (a
-    # BUFx10 on 39 loads at 500 ps after the first pass), so the electrical
-    # repair runs once more on the repaired routes.
-    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+    uplevel 1 $body
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
     global_connect
     estimate_parasitics -global_routing
-
+}
+if {$::env(ROUTE_REPAIR)} {
+    repair_on_routes {
+        repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+        repair_hold
+        # Timing and hold repair leave some nets over the slew limit again (a
+        # BUFx10 on 39 loads at 500 ps after the first pass), so the electrical
+        # repair runs once more on the repaired routes.
+        repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+    }
     # Legalizing some 2,600 new buffers moves their neighbours, and the
     # longer routes left 71 pins over the slew limit after the repair above
     # had cleared all but one, so the last electrical repair runs on the
     # routes after legalization.
-    global_route -start_incremental
-    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
-    global_connect
-    estimate_parasitics -global_routing
+    repair_on_routes {
+        repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+    }
 }
 report_to route_global_timing.txt {
     report_scene_slacks
     puts ""
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+# The worst paths on global routes, to set against the routed ones.
+report_stage_timing groute
 
 # ANTENNAS
 # The technology LEF states no antenna rules, so this normally finds nothing.
