@@ -165,12 +165,14 @@ proc legalize_changed {} {
 # clock layers, and no cell is added to the tree.
 source flow/clock_nets.tcl
 
+# The centre of a leaf net's sinks, without the tree builder's dummy loads,
+# as the clock-tree stage's leaf_sinks counts it.
 proc sink_centre {net} {
     set sum_x 0
     set sum_y 0
     set count 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![dummy_load [$iterm getInst]]} {
             lassign [$iterm getAvgXY] found x y
             incr sum_x $x
             incr sum_y $y
@@ -219,14 +221,10 @@ dict for {name slew} $worst_of {
     # whose output drives nothing) sit on leaf nets and do not count.
     set inner 0
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-            continue
-        }
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"
-                && [llength [[$output getNet] getITerms]] > 1} {
-                set inner 1
-            }
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]
+            && ![dummy_load $inst]} {
+            set inner 1
         }
     }
     if {$inner} {
