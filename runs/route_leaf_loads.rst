@@ -1,0 +1,97 @@
+Routed base with the leaf buffers and their dummy loads at their sinks
+=====================================================================
+
+The back end of the base from the clock tree ``cts_leaf_loads``
+(``runs/route_leaf_moves.rst``): each leaf buffer more than 5 um from its
+sinks' centre moved there with its dummy loads, ``CKINVDC`` included
+(stage scripts of ``a1660db`` for the tree). The global route ran with the
+stage scripts of ``987f437``, which differ from the earlier run's only in
+that the repair rounds are one procedure and the stage writes its worst
+paths (``reports/groute_timing.txt``).
+
+Global route
+------------
+
+``make groute THREADS=8``, beside the delta's clock tree and the start of
+its global route (6 threads), took 1 h 31 min: pin access 16 min 14 s,
+global routing 12 min 31 s, the rest repair. From
+``reports/route_global.txt`` and ``reports/route_before_repair.txt``::
+
+    Total          7468867       2377245           31.83%             0 /  0 /  0
+    Total wirelength: 1753717 um
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow        -209.4      -44.0     -17110.9      -1650.4
+    func_fast         192.8      -64.1          0.0     -10339.5
+    shift_slow        153.9       27.7          0.0          0.0
+    shift_fast        514.4      -16.5          0.0       -136.7
+
+The electrical repair inserted 448 buffers on 262 nets. Timing repair
+inserted 206 buffers, resized 209 cells and cloned 8, and stopped at
+-47.6 ps on ``input_unit.header.stage3_at_end`` (26 levels), as in the
+earlier run. Hold repair found 1,507 endpoints and inserted 1,129 buffers;
+the slew repairs after each legalization inserted 8 more. After repair
+(``reports/route_global_timing.txt``)::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow         -50.6       16.2       -278.5          0.0
+    func_fast         209.5        2.6          0.0          0.0
+    shift_slow        153.9       33.8          0.0          0.0
+    shift_fast        514.4        2.6          0.0          0.0
+
+No pin is over the slew, capacitance or fanout limits on global routes,
+and overflow is zero on every layer.
+
+==========================  ================  ====================
+Figure at global route      ``groute_leaf``   this run
+==========================  ================  ====================
+Setup WNS at SS, before     -221.8 ps         -209.4 ps
+Hold at FF, before          -21.2 ps          -64.1 ps
+Setup WNS at SS, after      -91.0 ps          -50.6 ps
+Setup TNS at SS, after      -0.32 ns          -0.28 ns
+Hold at FF, after           +3.0 ps           +2.6 ps
+Hold buffers                1,681             1,129
+Slew buffers                314               456
+Slew misses after repair    0                 0
+==========================  ================  ====================
+
+The worst setup paths after repair (``reports/groute_timing.txt``)::
+
+    slack levels  from         to           endpoint
+    -50.6     26  input_unit   input_unit   input_unit.header.stage3_at_end$_DFF_P_/D
+    -42.6     26  input_unit   input_unit   input_unit.header.stage3_fits$_DFF_P_/D
+    -39.8     27  regfile      placement    placement.write.available[15]$_SDFF_PP0_/D
+    -37.2     27  input_unit   input_unit   input_unit.header.stage3_short$_DFF_P_/D
+    -35.2     27  regfile      placement    placement.write.available[14]$_SDFF_PP0_/D
+    -26.6     25  engine[1]    engine[1]    engine[1].copy_engine.command.index[12]$_SDFFE_PP0P_/D
+    -12.8     15  window       engine[1]    engine[1].copy_engine.reader.slot_data[1][51]$_DFFE_PP_/D
+
+All of them are paths of 25 to 27 logic levels inside one unit, with the
+header stage's worst, as at placement and after the tree. None crosses a
+channel: the return selects of the earlier global route are above
+-2.1 ps. These are the paths that the Vt rounds take to SLVT twins.
+
+Hold at FF before repair was worse than on the earlier tree (-64.1 ps
+against -21.2 ps) and needed fewer buffers after it (1,129 against 1,681);
+the paths behind the figure before repair were not read.
+
+Detailed route
+--------------
+
+``make route`` (12 threads, ``ROUTE_THREADS``) started at 10:37 beside the
+delta's global route, which was stopped after 38 minutes, once the swap
+file held 6.7 GB. From ``logs/route.log``:
+
+==========================  ===================  ====================
+Figure                      ``route_leaf``       this run
+==========================  ===================  ====================
+Markers after pass 0        60,801               61,228
+Pass 0                      1 h 9 min            1 h 10 min
+Memory of the router        47.7 GB at the peak  47.8 GB at the peak
+                            (its own count)      (its own count)
+==========================  ===================  ====================
+
+During the second pass the process held 61.8 GB of address space with
+45.7 GB resident, and the swap file held 31 to 34 GB (``top``, ``free``).
+The router's own count is therefore about its resident share, not its
+whole footprint. The second pass had reached 70% after 71 minutes.
