@@ -80,18 +80,41 @@ Detailed route
 
 ``make route`` (12 threads, ``ROUTE_THREADS``) started at 10:37 beside the
 delta's global route, which was stopped after 38 minutes, once the swap
-file held 6.7 GB. From ``logs/route.log``:
+file held 6.7 GB. It ended with no marker and no antenna violation
+(``reports/route_summary.txt``) after 4 h 44 min: pin access 12 min 30 s,
+then the passes below (``logs/route.log``)::
+
+    pass 0   61,228    1 h 10 min
+    pass 1    6,845    1 h 45 min
+    pass 2    4,948       59 min
+    pass 3      148       25 min
+    pass 4        3        5 min
+    pass 5        0
 
 ==========================  ===================  ====================
-Figure                      ``route_leaf``       this run
+Figure                      ``route_balanced``   this run
 ==========================  ===================  ====================
-Markers after pass 0        60,801               61,228
-Pass 0                      1 h 9 min            1 h 10 min
-Memory of the router        47.7 GB at the peak  47.8 GB at the peak
+Pin access                  6 min 37 s           12 min 30 s
+Markers after pass 0        60,852               61,228
+Pass 0                      33 min 35 s          1 h 10 min
+Pass 1                      51 min 36 s          1 h 45 min
+Router, elapsed             2 h 10 min           4 h 25 min
+Memory of the router        47.3 GB at the peak  47.8 GB at the peak
                             (its own count)      (its own count)
 ==========================  ===================  ====================
 
+Every step took about twice as long as on the earlier run, pin access
+too, which swap does not touch; the earlier run was on another machine.
 During the second pass the process held 61.8 GB of address space with
 45.7 GB resident, and the swap file held 31 to 34 GB (``top``, ``free``).
 The router's own count is therefore about its resident share, not its
-whole footprint. The second pass had reached 70% after 71 minutes.
+whole footprint.
+
+Wire by layer (``reports/route_summary.txt``)::
+
+    M2      238877.28um    17%
+    M3      445531.24um    32%
+    M4      322862.15um    23%
+    M5      169238.59um    12%
+    M6      144576.59um    10%
+    M7      40480.00um     2%

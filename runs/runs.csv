@@ -62,3 +62,4 @@ groute_leaf,4,313.2 x 195.48,global route,-91.0,-322,3.0,0,,,,on cts_leaf; -221.
 route_leaf,4,313.2 x 195.48,detailed route (stopped),,,,0,60801,,,on groute_leaf (12 threads): pass 0 left 60801 markers in 1 h 9 min at 47.7 GB; stopped early in pass 1 for lack of time; no result; the same global routes redone alone gave -50.8 ps at SS and -27.6 ps hold at FF (a CKINVDC dummy load left 25 um from its moved leaf buffer)
 cts_leaf_loads,4,313.2 x 195.48,clock tree,-24.4,-79,13.8,,,,191611,as cts_leaf with the CKINVDC dummy loads moved with their leaf buffers (525 moved); aclk spread 96.0 ps at SS and 1 clock pin over 60 ps at TT on estimated wires; 5082 hold buffers; not routed
 groute_leaf_loads,4,313.2 x 195.48,global route,-50.6,-279,2.6,0,,,,on cts_leaf_loads; -209.4 ps and -64.1 ps hold at FF before repair; 456 slew buffers (15% margin) and 1129 hold buffers; no slew miss after repair; worst paths 25 to 27 levels inside input_unit and placement (header stage -50.6 ps)
+route_leaf_loads,4,313.2 x 195.48,detailed route,,,,,0,,,on groute_leaf_loads (12 threads): 0 markers and 0 antenna violations after 6 passes; 61228 markers after pass 0; 4 h 44 min with pin access (about twice the earlier machine's times); 47.8 GB at the peak by the router's count with 31 to 34 GB in swap
