@@ -118,3 +118,95 @@ Wire by layer (``reports/route_summary.txt``)::
     M5      169238.59um    12%
     M6      144576.59um    10%
     M7      40480.00um     2%
+
+Final database, the flow's extraction
+-------------------------------------
+
+``make finish`` (fill, checks, extraction with the kit's rules; 16 min)
+on that route. From ``reports/final_timing_summary.txt``::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow         -21.3       18.6       -150.6          0.0
+    func_fast         201.7       -2.1          0.0         -5.2
+    shift_slow        174.8       31.9          0.0          0.0
+    shift_fast        514.5       -1.9          0.0         -1.9
+
+==============================  =================================  ==============
+Figure on extracted wires       ``route_balanced`` (earlier tree)  this run
+==============================  =================================  ==============
+Setup WNS at SS                 -65.1 ps                           -21.3 ps
+Hold at FF                      not recorded here                  -2.1 ps
+Data pins over 320 ps at SS     283 (up to 449.7 ps, after Vt)     24 (up to 369.5 ps)
+Capacitance misses              0                                  0
+==============================  =================================  ==============
+
+The earlier column is from ``runs/vtswap.rst`` and ``runs/vtclose.rst``.
+The routed setup is 29 ps better than the stage's last figure on global
+routes (-50.6 ps), against the target of about 20 ps between the two. The worst setup paths (``reports/final_timing.txt``)::
+
+    slack levels  from         to           endpoint
+    -21.3     26  input_unit   input_unit   input_unit.header.stage3_at_end$_DFF_P_/D
+    -17.4     20  window       window       window.channel[0].select.engine_return[3].data[27]$_DFF_P_/D
+    -15.0     27  regfile      placement    placement.write.available[15]$_SDFF_PP0_/D
+    -13.2     13  window       window       window.channel[0].select.engine_return[3].data[19]$_DFF_P_/D
+    -13.1     24  engine[1]    engine[1]    engine[1].copy_engine.command.index[12]$_SDFFE_PP0P_/D
+
+The seven worst slew pins (369.5 ps down to 368.0 ps) are the B2 inputs of
+seven cells (``_296838_`` and others; their nets were not read); the other
+17 are within 21 ps of the limit, three of them on channel return
+registers and one on a bank 8 write entry.
+
+The flow's skew report pairs a bank 8 port register clocked at 585.3 ps at
+SS with a channel 0 return register at 380.1 ps (223.2 ps of setup skew
+with uncertainty and CRPR), so the bank 8 port leaves are still late on
+routed wires.
+
+Clock tree on extracted wires
+-----------------------------
+
+``make clock-report CLOCK_DB=build/lacewing/final.odb
+CLOCK_SPEF=build/lacewing/final.spef`` (``reports/clock_ss.txt`` and
+``reports/clock_tt.txt``): no failure, one open item at each corner.
+
+==================================  ==========================  ==============
+Figure on extracted wires           earlier hand-off layout     this run
+                                    (``runs/vtclose.rst``)
+==================================  ==========================  ==============
+Clock pins over 60 ps at TT         430 (up to 219.4 ps)        17 (up to 121.5 ps)
+``aclk`` spread at SS               169.5 ps                    153.4 ps
+``aclk`` spread at TT               not recorded                135.5 ps
+Latest ``aclk`` sink at SS          bank 8 read registers       bank 8 read registers
+                                    (600.6 ps)                  (585.6 ps)
+==================================  ==========================  ==============
+
+The 17 pins over 60 ps at TT lie on two nets: bank 11's write-entry gates
+0 and 2 on ``delaynet_4_aclk`` (121.5 ps, 6 pins over 68.9 um), and bank 1
+and bank 5 port registers on ``clknet_leaf_247_aclk_regs`` (up to
+108.7 ps, 21 pins over 49.6 um). Engine 1's data gate, the one pin over
+60 ps on the tree's estimated wires, is no longer over the limit.
+
+The spread at SS comes from bank 8's read slot gates: their registers are
+clocked at 561.8 to 585.6 ps, with 15.5 and 22.3 ps of spread below each
+gate, against a mean of 473.2 ps for every ``aclk`` sink. Without them
+the latest sink is bank 8's write entries at 579.8 ps. The lateness is
+therefore above the gates, in the branch that feeds bank 8's port gates;
+the clock-tree stage's estimate had the whole spread at 96.0 ps. That
+branch was not read further in this run.
+
+Picture
+-------
+
+``make final-image``: ``runs/route_leaf_loads_layout.png`` (placement
+density) and ``runs/route_leaf_loads_routing.png`` (routing).
+
+Not run
+-------
+
+- The Vt rounds (``make vtclose``) started on this final database; they
+  had not ended when this record was written, so the setup misses above
+  (-21.3 ps at SS) and the hold miss at FF (-2.1 ps) stand.
+- The sign-off command's clocks, electrical and slack groups on
+  ``final.odb`` were started and had not ended either. The whole sign-off
+  run, the views and the own checks on a hand-off layout were not run.
+- The delta revision's global route was stopped; the delta has no routed
+  layout.
