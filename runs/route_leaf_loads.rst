@@ -202,9 +202,19 @@ density) and ``runs/route_leaf_loads_routing.png`` (routing).
 Not run
 -------
 
-- The Vt rounds (``make vtclose``) started on this final database; they
-  had not ended when this record was written, so the setup misses above
-  (-21.3 ps at SS) and the hold miss at FF (-2.1 ps) stand.
+- The Vt rounds (``make vtclose``, from this final database) had not
+  ended when this record was written. Their first two rounds, from
+  ``reports/vtclose_summary.txt``::
+
+      round 0 SS: vtclose: 49 paths under the setup margin, 47 under the hold target, 396 moves
+      round 0 moves: vtclose: 316 cells setup L to SL
+      round 0 moves: vtclose: 80 cells hold L to R
+      round 1 SS: vtclose: 0 paths under the setup margin, 4 under the hold target, 5 moves
+      round 1 moves: vtclose: 5 cells hold L to R
+
+  After one round no path at SS was under the 10 ps setup margin. No
+  database of the stage was written, so the figures above (-21.3 ps at SS,
+  -2.1 ps at FF) stand for this layout.
 - The sign-off command's clocks, electrical and slack groups on
   ``final.odb`` were started and had not ended either. The whole sign-off
   run, the views and the own checks on a hand-off layout were not run.
