@@ -211,10 +211,13 @@ Not run
       round 0 moves: vtclose: 80 cells hold L to R
       round 1 SS: vtclose: 0 paths under the setup margin, 4 under the hold target, 5 moves
       round 1 moves: vtclose: 5 cells hold L to R
+      round 2 SS: vtclose: 0 paths under the setup margin, 0 under the hold target, 0 moves
 
-  After one round no path at SS was under the 10 ps setup margin. No
-  database of the stage was written, so the figures above (-21.3 ps at SS,
-  -2.1 ps at FF) stand for this layout.
+  The rounds' own timing sessions left no path at SS under the 10 ps
+  setup margin and none at FF under the 3 ps hold target after 401 moves
+  (316 cells to SLVT, 85 to RVT). The stage's database and its extracted
+  report had not been written when this record was made, so the figures
+  above (-21.3 ps at SS, -2.1 ps at FF) stand for the layout on record.
 - The sign-off command's clocks, electrical and slack groups on
   ``final.odb`` were started and had not ended either. The whole sign-off
   run, the views and the own checks on a hand-off layout were not run.
