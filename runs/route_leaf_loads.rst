@@ -79,8 +79,8 @@ Detailed route
 --------------
 
 ``make route`` (12 threads, ``ROUTE_THREADS``) started at 10:37 beside the
-delta's global route, which was stopped after 38 minutes, once the swap
-file held 6.7 GB. It ended with no marker and no antenna violation
+delta's global route, which was stopped 38 minutes later, once the swap
+file held 6.7 GB (see below). It ended with no marker and no antenna violation
 (``reports/route_summary.txt``) after 4 h 44 min: pin access 12 min 30 s,
 then the passes below (``logs/route.log``)::
 
@@ -221,5 +221,14 @@ Not run
 - The sign-off command's clocks, electrical and slack groups on
   ``final.odb`` were started and had not ended either. The whole sign-off
   run, the views and the own checks on a hand-off layout were not run.
-- The delta revision's global route was stopped; the delta has no routed
-  layout.
+- The delta revision's global route (``make delta-groute THREADS=6``, on
+  its clock tree redone with the dummy-load mend: 468 leaf buffers moved,
+  -10.1 ps at SS, 5,024 hold buffers) was stopped in its setup repair to
+  free memory for the base's detailed route. Its figures before repair
+  (``build/delta/reports/route_before_repair.txt``)::
+
+      scene             setup       hold    setup_tns     hold_tns
+      func_slow        -221.4     -118.0     -25737.3      -5665.0
+      func_fast         210.9     -113.5          0.0     -16526.8
+
+  The delta has no routed layout.

@@ -64,3 +64,5 @@ cts_leaf_loads,4,313.2 x 195.48,clock tree,-24.4,-79,13.8,,,,191611,as cts_leaf 
 groute_leaf_loads,4,313.2 x 195.48,global route,-50.6,-279,2.6,0,,,,on cts_leaf_loads; -209.4 ps and -64.1 ps hold at FF before repair; 456 slew buffers (15% margin) and 1129 hold buffers; no slew miss after repair; worst paths 25 to 27 levels inside input_unit and placement (header stage -50.6 ps)
 route_leaf_loads,4,313.2 x 195.48,detailed route,,,,,0,,,on groute_leaf_loads (12 threads): 0 markers and 0 antenna violations after 6 passes; 61228 markers after pass 0; 4 h 44 min with pin access (about twice the earlier machine's times); 47.8 GB at the peak by the router's count with 31 to 34 GB in swap
 final_leaf_loads,4,313.2 x 195.48,final (flow extraction),-21.3,-151,-2.1,,0,,,on route_leaf_loads: 24 data pins over 320 ps at SS (up to 369.5 ps); make clock-report on extracted wires: 17 clock pins over 60 ps at TT (up to 121.5 ps) and aclk spread 153.4 ps at SS (135.5 ps at TT) from bank 8's read slot gates clocked late (up to 585.6 ps)
+delta_groute_leaf_loads,4,313.2 x 195.48,global route (stopped),-221.4,-25737,-113.5,,,,,delta on its clock tree redone with the dummy-load mend (468 leaf buffers moved; -10.1 ps at SS; 5024 hold buffers); figures before repair; stopped in setup repair to free memory for the base's detailed route; no database
+vtrounds_leaf_loads,4,313.2 x 195.48,vt rounds (flow extraction; one corner a session),,,,,,,,on final_leaf_loads: 3 rounds; 316 cells to SLVT on setup paths and 85 to RVT on hold paths; round 2 found no path under the 10 ps setup margin at SS or the 3 ps hold target at FF and chose no move
