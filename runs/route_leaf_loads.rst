@@ -215,9 +215,19 @@ Not run
 
   The rounds' own timing sessions left no path at SS under the 10 ps
   setup margin and none at FF under the 3 ps hold target after 401 moves
-  (316 cells to SLVT, 85 to RVT). The stage's database and its extracted
-  report had not been written when this record was made, so the figures
-  above (-21.3 ps at SS, -2.1 ps at FF) stand for the layout on record.
+  (316 cells to SLVT, 85 to RVT). The stage then wrote ``vtclose.odb``
+  and its extracted report (``reports/vtclose_timing_summary.txt``; the
+  make step was still writing its last reports at the stop)::
+
+      scene             setup       hold    setup_tns     hold_tns
+      func_slow          13.4       18.6          0.0          0.0
+      func_fast         201.7        3.0          0.0          0.0
+      shift_slow        174.8       31.9          0.0          0.0
+      shift_fast        514.5        6.9          0.0          0.0
+
+  Setup and hold are met at every scene on the flow's extraction; 22 data
+  pins stay over the slew limit at SS (up to 369.5 ps), since no wire
+  changed. The clock report and the sign-off command were not run on it.
 - The sign-off command's clocks, electrical and slack groups on
   ``final.odb`` were started and had not ended either. The whole sign-off
   run, the views and the own checks on a hand-off layout were not run.

@@ -66,3 +66,4 @@ route_leaf_loads,4,313.2 x 195.48,detailed route,,,,,0,,,on groute_leaf_loads (1
 final_leaf_loads,4,313.2 x 195.48,final (flow extraction),-21.3,-151,-2.1,,0,,,on route_leaf_loads: 24 data pins over 320 ps at SS (up to 369.5 ps); make clock-report on extracted wires: 17 clock pins over 60 ps at TT (up to 121.5 ps) and aclk spread 153.4 ps at SS (135.5 ps at TT) from bank 8's read slot gates clocked late (up to 585.6 ps)
 delta_groute_leaf_loads,4,313.2 x 195.48,global route (stopped),-221.4,-25737,-113.5,,,,,delta on its clock tree redone with the dummy-load mend (468 leaf buffers moved; -10.1 ps at SS; 5024 hold buffers); figures before repair; stopped in setup repair to free memory for the base's detailed route; no database
 vtrounds_leaf_loads,4,313.2 x 195.48,vt rounds (flow extraction; one corner a session),,,,,,,,on final_leaf_loads: 3 rounds; 316 cells to SLVT on setup paths and 85 to RVT on hold paths; round 2 found no path under the 10 ps setup margin at SS or the 3 ps hold target at FF and chose no move
+vtclose_leaf_loads,4,313.2 x 195.48,vt close (flow extraction),13.4,0,3.0,,,,185169,on vtrounds_leaf_loads: 316 SLVT and 85 RVT of 185169 logic cells; setup and hold met at every scene; 22 data pins over 320 ps at SS (up to 369.5 ps); not judged by the sign-off command
