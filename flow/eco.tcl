@@ -191,24 +191,149 @@ proc distance_um {inst point} {
     return [expr {(abs($x - $px) + abs($y - $py)) / double([$block getDbUnitsPerMicron])}]
 }
 
+# FAR GROUPS
+# Some clock nets over the limit serve two groups of loads far apart, with
+# the buffer at one of them: clknet_leaf_247_aclk_regs has 13 registers
+# within 6 um of its buffer and 8 bank 1 and 5 port registers 22 to 32 um
+# away, which reach 108 ps at TT; delaynet_4_aclk reaches two of bank 11's
+# write-entry gates 23 um from its buffer at 121 ps (runs/route_leaf_loads.rst).
+# Moving the buffer to the centre would only share the distance out. The
+# loads further than ECO_CLONE_DISTANCE (um) from the buffer's output are
+# gathered into groups, each member within ECO_GROUP_DISTANCE of another,
+# and each group with a pin over the limit gets a copy of the buffer at its
+# centre, fed from the buffer's own input. That input net drives only clock
+# buffers and gates, so the global router takes it on the clock layers
+# (M4 to M7), where the leaf nets lie mostly on M2 and M3
+# (runs/clock_leaf_wires.rst). One buffer input is added to the parent net
+# for each group, against the hundreds that the earlier split added.
+proc point_of {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+
+proc apart_um {a b} {
+    global block
+    lassign $a ax ay
+    lassign $b bx by
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([$block getDbUnitsPerMicron])}]
+}
+
+# A net is an inner clock net when it drives a clock buffer, inverter or
+# gate other than a dummy load.
+proc inner_net {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]
+            && ![dummy_load $inst]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A net whose every load is a clock buffer, inverter or gate.
+proc buffers_only {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]
+            && ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc far_groups {net driver over} {
+    set origin [point_of $driver]
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dummy_load [$iterm getInst]]
+            && [apart_um [point_of $iterm] $origin] > $::env(ECO_CLONE_DISTANCE)} {
+            lappend far $iterm
+        }
+    }
+    set groups {}
+    foreach iterm $far {
+        set joined [list $iterm]
+        set rest {}
+        foreach group $groups {
+            set near 0
+            foreach member $group {
+                if {[apart_um [point_of $member] [point_of $iterm]] <= $::env(ECO_GROUP_DISTANCE)} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                lappend joined {*}$group
+            } else {
+                lappend rest $group
+            }
+        }
+        lappend rest $joined
+        set groups $rest
+    }
+    set kept {}
+    foreach group $groups {
+        foreach member $group {
+            if {$member in $over} {
+                lappend kept $group
+                break
+            }
+        }
+    }
+    return $kept
+}
+
+# A copy of the net's buffer at the centre of the group, fed from the
+# buffer's input; the group's pins move to the copy's output net.
+proc clone_for {net driver group index} {
+    global block
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    set input [[$buffer findITerm A] getNet]
+    set clone [odb::dbInst_create $block $master "[$buffer getName]_eco$index"]
+    set output [odb::dbNet_create $block "[$net getName]_eco$index"]
+    $output setSigType CLOCK
+    [$clone findITerm A] connect $input
+    [$clone findITerm Y] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+        lassign [point_of $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $output
+    }
+    set count [llength $group]
+    $clone setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
+        [expr {$sum_y / $count - [$master getHeight] / 2}]
+    $clone setPlacementStatus PLACED
+    return $clone
+}
+
 set clock_slew_limit $::env(ECO_CLOCK_SLEW)
 global_route -start_incremental
 sta::set_cmd_scene func_slow
 set worst_of {}
+set over_pins {}
 foreach pin [get_pins -hierarchical -filter "is_clock==1" *] {
     set slew [get_property $pin slew_max_rise]
     if {$slew eq "" || $slew <= $clock_slew_limit} {
         continue
     }
-    set net [[sta::sta_to_db_pin $pin] getNet]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
     set name [$net getName]
     if {![dict exists $worst_of $name] || [dict get $worst_of $name] < $slew} {
         dict set worst_of $name $slew
     }
+    dict lappend over_pins $name $iterm
 }
 set leaf_lines {}
 set leaf_moves {}
 set leaf_reroutes {}
+set clones 0
 dict for {name slew} $worst_of {
     set net [$block findNet $name]
     set driver [net_driver $net]
@@ -216,18 +341,21 @@ dict for {name slew} $worst_of {
         lappend leaf_lines [format "%-72s %6.1f ps  not moved: no clock buffer drives it" $name $slew]
         continue
     }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {[buffers_only $input]} {
+        set index 0
+        foreach group [far_groups $net $driver [dict get $over_pins $name]] {
+            set clone [clone_for $net $driver $group $index]
+            lappend leaf_lines [format "%-72s %6.1f ps  %d loads over %.0f um from the buffer to its copy %s" \
+                $name $slew [llength $group] $::env(ECO_CLONE_DISTANCE) [$clone getName]]
+            incr index
+            incr clones
+        }
+    }
     # A net that drives clock buffers or gates is no leaf: moving its buffer
     # would move a whole branch. The tree builder's dummy loads (inverters
     # whose output drives nothing) sit on leaf nets and do not count.
-    set inner 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]
-            && ![dummy_load $inst]} {
-            set inner 1
-        }
-    }
-    if {$inner} {
+    if {[inner_net $net]} {
         lappend leaf_lines [format "%-72s %6.1f ps  not moved: it drives clock buffers or gates" $name $slew]
         continue
     }
@@ -247,7 +375,7 @@ dict for {name slew} $worst_of {
         [expr {[lindex $centre 1] - [$master getHeight] / 2}]
     dict set leaf_moves $name [list $buffer $centre $slew $before]
 }
-puts "eco: [dict size $leaf_moves] clock leaf buffers moved to their sinks"
+puts "eco: [dict size $leaf_moves] clock leaf buffers moved to their sinks, $clones copies for far groups"
 legalize_changed
 dict for {name move} $leaf_moves {
     lassign $move buffer centre slew before
@@ -257,6 +385,7 @@ dict for {name move} $leaf_moves {
 report_to eco_clock_leaves.txt {
     puts "clock nets over $clock_slew_limit ps at SS: [dict size $worst_of]"
     puts "leaf buffers moved: [dict size $leaf_moves]"
+    puts "buffer copies for far groups: $clones"
     puts [join $leaf_lines "\n"]
 }
 
