@@ -1,0 +1,83 @@
+ECO on the routed rebuilt base: copies of clock buffers for far groups
+======================================================================
+
+On the flow's extraction of the routed rebuilt base
+(``runs/route_leaf_loads.rst``), 17 clock pins were over 60 ps of slew at
+TT, on nets like ``clknet_leaf_247_aclk_regs`` and ``delaynet_4_aclk``, and
+22 data pins over 320 ps at SS on three long wires
+(``runs/signoff_leaf_loads.rst``). Both need cells and wires on the routed
+layout, which is what the ECO stage (``flow/eco.tcl``, ``make eco``) does.
+
+What the two clock nets look like
+---------------------------------
+
+Read from ``vtclose.odb`` (pin positions in um):
+
+- ``clknet_leaf_247_aclk_regs`` (``BUFx12f`` at x 101.8, y 146.5): 13
+  registers within 6 um of the buffer (engine 0's writer, bank 5's read
+  entries, bank 0's write entries) and 8 of bank 1's and bank 5's port
+  registers at x 123.8 to 134.1, 22 to 32 um away. These reach 106 to
+  109 ps at TT. The buffer stands 3.9 um from the centre of all 21, so the
+  stage's earlier rule (move a buffer more than 5 um from its sinks'
+  centre) left it and only routed the net again.
+- ``delaynet_4_aclk`` (``delaybuf_4_aclk``, ``BUFx12f`` at x 214.0,
+  y 113.8): two of bank 11's write-entry gates 23 um west (121.5 ps at
+  TT), bank 11's slot 0 gate 15 um south, a leaf buffer 31 um north and
+  the next delay buffer. It drives gates, so the stage would not move its
+  buffer at all.
+
+Their parent nets (``clknet_6_31__leaf_aclk_regs``, ``delaynet_6_aclk``)
+drive clock buffers only.
+
+The change (``4ef5402``)
+------------------------
+
+For each clock net with a pin over ``ECO_CLOCK_SLEW`` (60 ps) at SS whose
+driver is a buffer fed from a net of clock buffers and gates only, the
+loads more than ``ECO_CLONE_DISTANCE`` (15 um) from the driver are gathered
+into groups (members within ``ECO_GROUP_DISTANCE``, 10 um, of another), and
+each group holding a pin over the limit gets a copy of the driver at its
+centre, fed from the driver's input. The earlier rules (move a leaf buffer
+to its sinks' centre, or route the net again) then apply to what is left.
+
+The run
+-------
+
+``make eco THREADS=4`` (router on 12 threads, ``ROUTE_THREADS``) from
+``final.odb`` and ``final.spef`` of ``runs/route_leaf_loads.rst``, started
+beside the sign-off run of ``runs/signoff_leaf_loads.rst``.
+
+``reports/eco_clock_leaves.txt``: 8 clock nets over 60 ps at SS, 8 copies
+and 1 leaf buffer moved (``clknet_3_5__leaf_...bank[8].port.write_entry[1]...``,
+from 5.4 to 0.8 um of its sinks' centre)::
+
+    net17147                    108.7 ps  1 load to its copy
+    delaynet_9_aclk              65.7 ps  5 loads to its copy
+    delaynet_4_aclk             127.7 ps  2 loads to its copy
+    clknet_leaf_247_aclk_regs   113.1 ps  8 loads to its copy
+    bank 7 slot 1 leaf           72.6 ps  1 load to its copy
+    bank 8 write entry 0 leaf    61.6 ps  3 loads to its copy
+    bank 8 write entry 1 leaf    79.1 ps  1 load to its copy; buffer moved
+    bank 8 write entry 3 leaf    87.1 ps  3 loads to its copy
+
+Repair on the extracted wires (10% slew margin) found 44 slew misses and
+inserted 41 buffers on 43 nets, resizing one cell. The timing before and
+after these edits, with the placement estimate on the changed nets and the
+routed extraction on the rest (``reports/eco_before.txt``,
+``reports/eco_moved.txt``, ``reports/eco_repair.txt``)::
+
+                  before the ECO      after the clock edits   after repair
+    func_slow     -21.3 / +18.6       -64.7 / -24.0           -64.7 / -24.0
+    func_fast    +201.7 /  -2.1      +201.7 / -34.3          +201.7 / -34.3
+
+(setup / hold in ps). The worse figures come from the clock edits, and
+were not read path by path: on this mix of estimated and extracted wires
+they may come from the parent nets, whose extracted values lack the new
+copies' input pins. The routed extraction at the stage's end decides.
+
+83 wires that stop on a gcell line inside a pin (the ``DRT-1231`` trap)
+and the touched nets made 190 nets to route again. The router's pin access
+took 21 min 37 s. Its first pass ended with 2,318 markers after 1 h 57 min
+at 39.9 GB at the peak by its own count, with up to 52 GB of swap in use
+on the machine beside the sign-off run; its second pass was at 70% with
+1,424 markers after 1 h 6 min.
