@@ -52,3 +52,12 @@ run has a record:
   that moves their buffers, tried up to routing.
 - ``vtclose.rst``: Vt rounds timed one corner a session, RVT twins on hold
   paths, and the sign-off run in which no endpoint fails setup or hold.
+- ``route_leaf_moves.rst``: the clock tree with leaf buffers moved to
+  their sinks, its global routes, and a detailed route stopped early.
+- ``route_leaf_loads.rst``: the base rebuilt with the leaf moves and their
+  dummy loads, routed clean, finished, and through the Vt rounds.
+- ``signoff_leaf_loads.rst``: the first sign-off run of the routed
+  rebuilt base after the Vt rounds: slack passes; clocks and electrical
+  open, with the nets behind each.
+- ``eco_far_groups.rst``: the ECO stage with copies of clock buffers for
+  far groups of loads, on the routed rebuilt base; not finished.
