@@ -22,9 +22,7 @@ command took about twice its earlier time: slack came at 2 h 28 min and
 ir at 3 h 16 min, where the last such run took 1 h 41 min for the whole
 command.
 
-Groups that had ended by 13,584 s, in the order they ended (seconds from
-the command's start); the routing group and those after it were still
-running at that point::
+Groups, in the order they ended (seconds from the command's start)::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 3 s
@@ -52,6 +50,23 @@ running at that point::
     OPEN  clocks       11 of 16 items passed, 13582 s
     PASS  constrained  19 of 19 items passed, 13583 s
     PASS  sdc          23 of 23 items passed, 13584 s
+    PASS  routing      5 of 5 items passed, 14949 s
+    PASS  goals        2 of 2 items passed, 0 s
+
+    SIGNOFF OPEN lacewing (not signed off): 26 passed; open: clocks, electrical;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The command ran 4 h 9 min. ``--record`` renewed ``runs/signoff.csv``:
+setup slack +13.4 ps and hold slack +3.0 ps (the worst over both modes and
+all corners, as on the flow's extraction), power 175.2 mW, wire length
+1.362 m, cell area 27,635 um2. IR drop is 2.04% on VDD and 1.98% on VSS
+(at most 3%), at engine 2's command and literal memories.
+
+The project's own checks that the target ran after the command: the
+floorplan check on ``vtclose.odb`` passed every item (utilization 54.9%
+against 52% within 4 points, 163,683 logic cells of 184,595 placed, 316
+SLVT cells, 0.2%, signals on M1 to M7 on 185,969 nets, 16 scan chains with
+every one of the 32,251 scan flip-flops on a chain).
 
 Slack
 -----
