@@ -80,7 +80,7 @@ and the touched nets made 190 nets to route again. The router's pin access
 took 21 min 37 s. Its first pass ended with 2,318 markers after 1 h 57 min
 at 39.9 GB at the peak by its own count, with up to 52 GB of swap in use
 on the machine beside the sign-off run. Its second pass left 611 markers
-after 1 h 36 min, and the third pass started 4 h 31 min after the stage
+after 1 h 36 min, and the third pass started about 4 h 30 min after the stage
 began. The stage had not written ``eco.odb`` when this record was last
 updated, so it has no routed timing, clock report or marker count at its
 end yet.
