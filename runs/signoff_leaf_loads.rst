@@ -66,7 +66,9 @@ The project's own checks that the target ran after the command: the
 floorplan check on ``vtclose.odb`` passed every item (utilization 54.9%
 against 52% within 4 points, 163,683 logic cells of 184,595 placed, 316
 SLVT cells, 0.2%, signals on M1 to M7 on 185,969 nets, 16 scan chains with
-every one of the 32,251 scan flip-flops on a chain).
+every one of the 32,251 scan flip-flops on a chain). ``make scan-shift`` on
+``vtclose.odb`` passed (16 chains, 2,209 cycles, no wrong bit) and
+``make fourstate`` passed.
 
 Slack
 -----
