@@ -68,7 +68,14 @@ against 52% within 4 points, 163,683 logic cells of 184,595 placed, 316
 SLVT cells, 0.2%, signals on M1 to M7 on 185,969 nets, 16 scan chains with
 every one of the 32,251 scan flip-flops on a chain). ``make scan-shift`` on
 ``vtclose.odb`` passed (16 chains, 2,209 cycles, no wrong bit) and
-``make fourstate`` passed.
+``make fourstate`` passed. ``make clock-report`` on ``vtclose.odb`` and its
+SPEF gave the figures it gave on ``final.odb`` (the Vt rounds moved no
+clock cell): an ``aclk`` spread of 153.4 ps at SS against 100 ps (open) and
+17 clock pins over 60 ps at TT, up to 121.5 ps on two of bank 11's
+write-entry gates, a pin kind that the command's 13 do not include.
+``make check-views`` passed at SS (each port's model within the tolerance,
+both SDCs standing alone with 1,592 port delays as plain numbers); its TT
+and FF sessions had not ended when this record was last updated.
 
 Slack
 -----
