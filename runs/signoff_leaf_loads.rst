@@ -72,7 +72,8 @@ every one of the 32,251 scan flip-flops on a chain). ``make scan-shift`` on
 SPEF gave the figures it gave on ``final.odb`` (the Vt rounds moved no
 clock cell): an ``aclk`` spread of 153.4 ps at SS against 100 ps (open) and
 17 clock pins over 60 ps at TT, up to 121.5 ps on two of bank 11's
-write-entry gates, a pin kind that the command's 13 do not include.
+write-entry gates, which the command's figures do not show (its worst
+clock pin is 108.7 ps, on the leaf net that both name); why was not read.
 ``make check-views`` passed at SS (each port's model within the tolerance,
 both SDCs standing alone with 1,592 port delays as plain numbers); its TT
 and FF sessions had not ended when this record was last updated.
