@@ -29,7 +29,7 @@ Read from ``vtclose.odb`` (pin positions in um):
 Their parent nets (``clknet_6_31__leaf_aclk_regs``, ``delaynet_6_aclk``)
 drive clock buffers only.
 
-The change (``4ef5402``)
+The change (``764574f``)
 ------------------------
 
 For each clock net with a pin over ``ECO_CLOCK_SLEW`` (60 ps) at SS whose
