@@ -74,9 +74,9 @@ clock cell): an ``aclk`` spread of 153.4 ps at SS against 100 ps (open) and
 17 clock pins over 60 ps at TT, up to 121.5 ps on two of bank 11's
 write-entry gates, which the command's figures do not show (its worst
 clock pin is 108.7 ps, on the leaf net that both name); why was not read.
-``make check-views`` passed at SS (each port's model within the tolerance,
-both SDCs standing alone with 1,592 port delays as plain numbers); its TT
-and FF sessions had not ended when this record was last updated.
+``make check-views`` passed at SS and TT (each port's model within the
+tolerance, both SDCs standing alone with 1,592 port delays as plain
+numbers); its FF session had not ended when this record was last updated.
 
 Slack
 -----
