@@ -165,30 +165,46 @@ proc legalize_changed {} {
 # clock layers, and no cell is added to the tree.
 source flow/clock_nets.tcl
 
-# The centre of a leaf net's sinks, without the tree builder's dummy loads,
-# as the clock-tree stage's leaf_sinks counts it.
-proc sink_centre {net} {
+# The centre of a list of pins, in database units.
+proc centre_of {iterms} {
     set sum_x 0
     set sum_y 0
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![dummy_load [$iterm getInst]]} {
-            lassign [$iterm getAvgXY] found x y
-            incr sum_x $x
-            incr sum_y $y
-            incr count
-        }
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
     }
+    set count [llength $iterms]
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-proc distance_um {inst point} {
+# The centre of a leaf net's sinks, without the tree builder's dummy loads,
+# as the clock-tree stage's leaf_sinks counts it; empty when the net has
+# dummy loads only.
+proc sink_centre {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dummy_load [$iterm getInst]]} {
+            lappend sinks $iterm
+        }
+    }
+    if {![llength $sinks]} {
+        return {}
+    }
+    return [centre_of $sinks]
+}
+
+# Manhattan distance in um between two points in database units.
+proc apart_um {a b} {
     global block
+    lassign $a ax ay
+    lassign $b bx by
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([$block getDbUnitsPerMicron])}]
+}
+
+proc distance_um {inst point} {
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign $point px py
-    return [expr {(abs($x - $px) + abs($y - $py)) / double([$block getDbUnitsPerMicron])}]
+    return [apart_um [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $point]
 }
 
 # FAR GROUPS
@@ -202,20 +218,26 @@ proc distance_um {inst point} {
 # gathered into groups, each member within ECO_GROUP_DISTANCE of another,
 # and each group with a pin over the limit gets a copy of the buffer at its
 # centre, fed from the buffer's own input. That input net drives only clock
-# buffers and gates, so the global router takes it on the clock layers
-# (M4 to M7), where the leaf nets lie mostly on M2 and M3
-# (runs/clock_leaf_wires.rst). One buffer input is added to the parent net
-# for each group, against the hundreds that the earlier split added.
+# buffers and gates, so it is no leaf net, which the global router left
+# mostly on M2 and M3 (runs/clock_leaf_wires.rst); the layers that the
+# copies' input wires take have not been read on a routed result. One
+# buffer input is added to the parent net for each group, against the
+# hundreds that the earlier split added.
+#
+# The copy carries the distance to its group on the parent net, which also
+# drives the rest of the branch. A group further than ECO_CLONE_REACH (um)
+# from the buffer is left: on placement estimates at FF, a copy 138 um from
+# net17147's buffer, at engine 1's data gate, clocked that gate 52 ps later
+# and its buffer's other load 44 ps later, and hold at FF fell from -40.6
+# to -49.4 ps (runs/eco_far_groups.rst).
 proc point_of {iterm} {
     lassign [$iterm getAvgXY] found x y
     return [list $x $y]
 }
 
-proc apart_um {a b} {
-    global block
-    lassign $a ax ay
-    lassign $b bx by
-    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([$block getDbUnitsPerMicron])}]
+# A clock buffer, inverter or gate, by its master's name.
+proc tree_cell {inst} {
+    return [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]
 }
 
 # A net is an inner clock net when it drives a clock buffer, inverter or
@@ -223,8 +245,7 @@ proc apart_um {a b} {
 proc inner_net {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]
-            && ![dummy_load $inst]} {
+        if {[$iterm isInputSignal] && [tree_cell $inst] && ![dummy_load $inst]} {
             return 1
         }
     }
@@ -234,8 +255,7 @@ proc inner_net {net} {
 # A net whose every load is a clock buffer, inverter or gate.
 proc buffers_only {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]
-            && ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && ![tree_cell [$iterm getInst]]} {
             return 0
         }
     }
@@ -296,18 +316,12 @@ proc clone_for {net driver group index} {
     $output setSigType CLOCK
     [$clone findITerm A] connect $input
     [$clone findITerm Y] connect $output
-    set sum_x 0
-    set sum_y 0
+    lassign [centre_of $group] x y
     foreach iterm $group {
-        lassign [point_of $iterm] x y
-        incr sum_x $x
-        incr sum_y $y
         $iterm disconnect
         $iterm connect $output
     }
-    set count [llength $group]
-    $clone setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
-        [expr {$sum_y / $count - [$master getHeight] / 2}]
+    $clone setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $clone setPlacementStatus PLACED
     return $clone
 }
@@ -345,6 +359,12 @@ dict for {name slew} $worst_of {
     if {[buffers_only $input]} {
         set index 0
         foreach group [far_groups $net $driver [dict get $over_pins $name]] {
+            set reach [apart_um [centre_of $group] [point_of $driver]]
+            if {$reach > $::env(ECO_CLONE_REACH)} {
+                lappend leaf_lines [format "%-72s %6.1f ps  %d loads %.0f um from the buffer: no copy (over %s um)" \
+                    $name $slew [llength $group] $reach $::env(ECO_CLONE_REACH)]
+                continue
+            }
             set clone [clone_for $net $driver $group $index]
             lappend leaf_lines [format "%-72s %6.1f ps  %d loads over %.0f um from the buffer to its copy %s" \
                 $name $slew [llength $group] $::env(ECO_CLONE_DISTANCE) [$clone getName]]
@@ -361,6 +381,10 @@ dict for {name slew} $worst_of {
     }
     set buffer [$driver getInst]
     set centre [sink_centre $net]
+    if {![llength $centre]} {
+        lappend leaf_lines [format "%-72s %6.1f ps  not moved: it has dummy loads only" $name $slew]
+        continue
+    }
     set before [distance_um $buffer $centre]
     if {$before < $::env(ECO_LEAF_DISTANCE)} {
         # Its buffer stands by its sinks, so the wire itself is long: it is

@@ -80,7 +80,75 @@ and the touched nets made 190 nets to route again. The router's pin access
 took 21 min 37 s. Its first pass ended with 2,318 markers after 1 h 57 min
 at 39.9 GB at the peak by its own count, with up to 52 GB of swap in use
 on the machine beside the sign-off run. Its second pass left 611 markers
-after 1 h 36 min, and the third pass started about 4 h 30 min after the stage
-began. The stage had not written ``eco.odb`` when this record was last
-updated, so it has no routed timing, clock report or marker count at its
-end yet.
+after 1 h 36 min (12 h 35 min of processor time on 12 threads).
+
+How it ended
+------------
+
+Its third pass stopped at 90% with 564 markers::
+
+    [ERROR DRT-1231] Pin placement.reorder.lane\[3\].slot\[1\].word\[20\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 508 DRT-1231
+
+The stage ran 4 h 43 min (``/usr/bin/time``: 40.9 GB maximum resident)
+and wrote no ``eco.odb``, so it has no routed result. The flip-flop is
+none of the ECO's cells, and its scan-enable net (``net18298``) was not
+routed again: read from ``eco.unrouted.odb``, the database written just
+before the router, every pin of that flip-flop has a wire and one
+preferred access point. Of the 207 nets without a wire there, 100 pins
+lack an access point, all on cells that the ECO added (the router's own
+pin access step computes those, and ``reports/eco_pin_access.txt`` found
+none without). So the router lost the access point of an untouched pin
+in a later pass. A remedy that is known for this message on an ECO is to
+remove that net's wire as well and route again; it has not been tried
+here, since each attempt costs the router's first passes again (about
+3 h 30 min in this run).
+
+What the copies did to the clock
+--------------------------------
+
+The worse timing after the clock edits was read in two probe sessions at
+FF with every net on placement estimates, one on ``final.odb`` and one on
+``eco.unrouted.odb``, so that both layouts are judged alike (both modes,
+the FF views, extraction off)::
+
+                      final.odb        eco.unrouted.odb
+    func_FF hold      -40.6 ps         -49.4 ps
+    func_FF hold TNS  -6,971 ps        -30,427 ps
+    shift_FF hold     -35.3 ps         -35.3 ps
+
+(Placement estimates read hold about 40 ps worse than the extraction does
+on this layout; only the difference between the columns counts.) The
+worst hold endpoints on ``eco.unrouted.odb`` are all in engine 1
+(``execute.bypass``, ``reader.slot_data``, ``writer.wr_data``). Clock
+arrivals at FF on the same estimates, before and after:
+
+==========================================  ==========  ==========
+Pin                                         final.odb   ECO
+==========================================  ==========  ==========
+``wire17163`` output                        221.9 ps    266.0 ps
+engine 1's data gate ``icg/CLK``            287.5 ps    339.2 ps
+``delaybuf_9_aclk`` loads (reorder gate)    280 to 283  264 to 265
+bank 11 write-entry gates 0 and 2           257.8 ps    261.2 ps
+``clkbuf_leaf_247`` far group (bank 1, 5)   370 to 371  381 ps
+``clkbuf_leaf_247`` near group              365 ps      368 ps
+==========================================  ==========  ==========
+
+The cause is the copy for ``net17147``: its one far load, engine 1's data
+gate, stood 138 um from the buffer ``wire17163``, and the copy placed at
+the gate moved the whole distance onto the parent net, which drives the
+rest of the branch too. Engine 1's gate came 52 ps later (it was already
+the latest branch, ``runs/route_leaf_loads.rst``), and the buffer's other
+load 44 ps later. The three other copies read here, 28 to 32 um from
+their buffers, moved their loads by -17 to +10 ps; the four copies on
+bank 7's and bank 8's leaf nets were not read.
+
+The change after the run
+------------------------
+
+A group whose centre lies more than ``ECO_CLONE_REACH`` (40 um) from the
+buffer now gets no copy, so ``net17147`` keeps its wire. That leaves its
+108.7 ps at SS (engine 1's data gate) to the clock-tree stage, with the
+late branch behind the port skew. The shared helpers were folded
+(``apart_um`` serves ``distance_um``, one centre proc, one tree-cell test),
+and a net with dummy loads only is no longer divided by zero.
