@@ -152,3 +152,30 @@ buffer now gets no copy, so ``net17147`` keeps its wire. That leaves its
 late branch behind the port skew. The shared helpers were folded
 (``apart_um`` serves ``distance_um``, one centre proc, one tree-cell test),
 and a net with dummy loads only is no longer divided by zero.
+
+Judged again on the estimates (``91521c2``)
+-------------------------------------------
+
+``make eco THREADS=4`` with the reach rule was run up to the database it
+writes before the router (``eco.unrouted.odb``) and stopped there. The
+clock edits (``reports/eco_clock_leaves.txt``): 5 copies (``delaynet_9``,
+``delaynet_4``, ``clknet_leaf_247`` and the leaf nets of bank 7's slot 1
+and bank 8's write entry 0); no copy for ``net17147`` (138 um), bank 8's
+write entry 1 (46 um) or write entry 3 (45 um), whose leaf buffer the
+stage then tried to move and the legalization left 15.0 um from its
+sinks' centre, as before. The same probe sessions as above, one corner
+each, every net on placement estimates::
+
+                      final.odb           eco.unrouted.odb (91521c2)
+    func_SS setup     -30.9 / -261.1      -30.9 / -261.1
+    func_SS hold       -6.1                -4.0
+    func_FF setup     +171.9              +172.8
+    func_FF hold      -40.6 / -6,971.2    -40.6 / -6,912.5
+
+(worst / total, ps). On like-for-like estimates the clock edits now
+change neither setup nor hold. The stage's own mixed figures still read
+-31.4 ps of hold at FF after the edits (``reports/eco_moved.txt``),
+against -2.1 ps before them: that session keeps the old extracted values
+of the edited clock nets, whose far pins now sit on other nets, so it is
+no guide here. The stage was then run in full from ``final.odb``; its
+result is recorded below when it ends.

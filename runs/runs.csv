@@ -68,4 +68,5 @@ delta_groute_leaf_loads,4,313.2 x 195.48,global route (stopped),-221.4,-25737,-1
 vtrounds_leaf_loads,4,313.2 x 195.48,vt rounds (flow extraction; one corner a session),,,,,,,,on final_leaf_loads: 3 rounds; 316 cells to SLVT on setup paths and 85 to RVT on hold paths; round 2 found no path under the 10 ps setup margin at SS or the 3 ps hold target at FF and chose no move
 vtclose_leaf_loads,4,313.2 x 195.48,vt close (flow extraction),13.4,0,3.0,,,,185169,on vtrounds_leaf_loads: 316 SLVT and 85 RVT of 185169 logic cells; setup and hold met at every scene; 22 data pins over 320 ps at SS (up to 369.5 ps); not judged by the sign-off command
 signoff_leaf_loads,4,313.2 x 195.48,sign-off (signoff 1.6d),,,,,,,,on vtclose_leaf_loads: make signoff THREADS=8 at 55950cd; slack passes (no endpoint fails at any corner); clocks open: 13 clock pins over 60 ps at TT (up to 108.7 ps) and port skew 72.0 ps at SS; electrical open: 10 data pins over 320 ps at SS (369.5 ps); 7 at TT; 19 at FF; beside the far-group ECO with up to 52 GB of swap in use
-eco_far_groups,4,313.2 x 195.48,ECO (not finished),,,,,,,,on final_leaf_loads at 764574f: 8 clock nets over 60 ps at SS; 8 buffer copies for far groups and 1 leaf buffer moved; repair inserted 41 buffers on 43 nets; mixed estimate after the clock edits -64.7 ps at SS and -34.3 ps hold at FF (from -21.3 and -2.1); 190 nets routed again; router pass 0 2318 markers in 1 h 57 min (39.9 GB peak by its count); not finished in the session
+eco_far_groups,4,313.2 x 195.48,"ECO (stopped, DRT-1231)",,,,,,,,on final_leaf_loads at 764574f: 8 clock nets over 60 ps at SS; 8 buffer copies for far groups and 1 leaf buffer moved; repair inserted 41 buffers on 43 nets; mixed estimate after the clock edits -64.7 ps at SS and -34.3 ps hold at FF (from -21.3 and -2.1); 190 nets routed again; router pass 0 2318 markers in 1 h 57 min (39.9 GB peak by its count); pass 1 611 markers in 1 h 36 min; pass 2 stopped at 90% with 564 markers on DRT-1231 (an untouched flip-flop's SE pin) after 4 h 43 min; no database
+eco_reach_probe,4,313.2 x 195.48,ECO to global route (probe),-30.9,-261.1,-40.6,,,,,"on final_leaf_loads at 91521c2, stopped before pin access: 5 copies (3 groups over 40 um left); like-for-like placement estimates at one corner against final.odb: SS setup -30.9 / -261.1 TNS both, FF hold -40.6 both (TNS -6912 against -6971); the 764574f copies gave -49.4 and -30427"
