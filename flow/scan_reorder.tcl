@@ -11,34 +11,42 @@ set band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 # Depth-first order of every clock net below the clock ports, through
 # buffers, inverters and clock gates, children taken from west to east.
+# Each net below a clock gate is also listed in the global gated_nets.
 proc clock_order {} {
-    global block
+    global block gated_nets
     set order {}
+    set gated_nets {}
     set pending {}
     foreach port {pclk aclk} {
         set net [[$block findBTerm $port] getNet]
         if {$net ne "NULL"} {
-            lappend pending $net
+            lappend pending [list $net 0]
         }
     }
     while {[llength $pending]} {
-        set pending [lassign $pending net]
+        set pending [lassign $pending entry]
+        lassign $entry net gated
         if {[dict exists $order [$net getName]]} {
             continue
         }
         dict set order [$net getName] [dict size $order]
+        if {$gated} {
+            dict set gated_nets [$net getName] 1
+        }
         set children {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV|ICG)} $master]} {
                 continue
             }
+            set below [expr {$gated || [string match ICG* $master]}]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend children [list [lindex [$inst getLocation] 0] [$output getNet]]
+                    lappend children [list [lindex [$inst getLocation] 0] [list [$output getNet] $below]]
                 }
             }
         }
@@ -51,6 +59,34 @@ proc clock_order {} {
     return $order
 }
 set clock_order [clock_order]
+
+# THE LAST STAGE
+# The last stage of a chain drives scan_out, so sign-off counts it among
+# the registers on port paths, which must be clocked within 50 ps of their
+# mean at every corner. Ending on the walk's last leaf put five chains'
+# ends behind clock gates: the worst, bank 8's write-entry data and engine
+# 1's bypass registers, came 72.0 ps from the mean at SS and 61.7 ps at TT
+# (runs/signoff_leaf_loads.rst, runs/route_leaf_loads.rst). So each chain
+# ends instead on its flip-flop nearest the scan_out port buffer among
+# those below no clock gate; a chain without one keeps its walk.
+proc free_running_tail {walk buffer} {
+    global gated_nets
+    lassign [$buffer getLocation] bx by
+    set best ""
+    set best_distance 0
+    foreach inst $walk {
+        if {[dict exists $gated_nets [[[$inst findITerm CLK] getNet] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $bx) + abs($y - $by)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
 
 proc read_chains {file} {
     set chains {}
@@ -101,6 +137,7 @@ proc leaf_walk {insts} {
 
 set chains [read_chains $scan_chain_file]
 set removed_buffers 0
+set gated_tails 0
 set inst_of {}
 foreach inst [$block getInsts] {
     if {[string match "SDFH*" [[$inst getMaster] getName]]} {
@@ -128,6 +165,12 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set out_pin [[$out_driver getInst] findITerm A]
 
     set walk [leaf_walk $insts]
+    set tail [free_running_tail $walk [$out_driver getInst]]
+    if {$tail eq ""} {
+        incr gated_tails
+    } else {
+        set walk [concat [lsearch -all -inline -not -exact $walk $tail] [list $tail]]
+    }
     set old_nets [list [$out_pin getNet]]
     foreach inst [lrange $insts 1 end] {
         lappend old_nets [[$inst findITerm SI] getNet]
@@ -169,3 +212,4 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 }
 close $report
 puts "scan: [llength $chains] chains walked by clock leaf, $removed_buffers buffers of the old order removed"
+puts "scan: [expr {[llength $chains] - $gated_tails}] chains end on a flip-flop below no clock gate, $gated_tails below a gate"
