@@ -38,3 +38,34 @@ D pin, so that round does not converge either.
 Not run: detailed routing (it needs the whole machine, about 45 GB, and
 could not share it with the base's ECO), the Vt swap, sign-off. The delta's
 utilization from the floorplan check on a routed database is still open.
+
+Global route on the tree with the dummy-load mend, third attempt
+----------------------------------------------------------------
+
+``make delta-groute THREADS=8`` from the delta's tree of the dummy-load
+mend (``cts_leaf_loads``, scripts of ``a1660db``), alone on the machine
+for its first hour and beside the base's ECO after that. Read from
+``logs/groute.log``:
+
+- before repair (``reports/route_before_repair.txt``): -221.4 ps setup at
+  SS, -113.5 ps hold at FF, as in the stopped run before;
+- slew repair: 282 slew misses, 526 buffers on 281 nets, 6 resized;
+- setup repair (in its own estimate): from -115.1 ps over 756 endpoints
+  to -35.5 ps, with 21 endpoints still failing, all led by
+  ``engine[2].copy_engine.command.index[12]`` (the same path family as
+  the base's -26.6 ps at its global route); 331 buffers inserted,
+  276 cells upsized, 16 cloned, 12 buffers removed;
+- hold repair: 1,949 endpoints from -140.7 ps, led by bank 11's and bank
+  10's write-entry registers. It reached -49.5 ps on
+  ``window.bank[11].port.write_entry[0].data[36]$_DFF_P_/SI`` at about
+  iteration 200 and stayed there for over 1,200 iterations (568 buffers),
+  with the total at -96.0 ps.
+
+It was stopped after 2 h 2 min, since the hold repair did not converge
+and the machine's memory (47 GB) was needed by the base's ECO router
+(46 GB resident with 33 GB of swap in use). No ``groute.odb`` was
+written. The stuck endpoint is a scan input in a bank write entry; the
+late write-entry branches of the bank ports are the same structure as
+the base's (bank 8 and 9, ``make clock-report``), which the tree stage
+has to balance. The next delta run starts from the tree again, since the
+tree stage changed after this run (scan chains end below no clock gate).
