@@ -193,6 +193,41 @@ therefore above the gates, in the branch that feeds bank 8's port gates;
 the clock-tree stage's estimate had the whole spread at 96.0 ps. That
 branch was not read further in this run.
 
+The branch was read later from ``final.odb`` (net and driver of each
+level from the gate's clock pin up to the port; HPWL of each net, in um;
+no timing; routed wire lengths not read)::
+
+    bank 8 slot 0 gate (101, 86)       bank 9 slot 0 gate (137, 90)
+      delaybuf_branch_41, _40   1 um     clknet_leaf_1         11 um
+      clknet_leaf_0             3 um     delaynet_22           28 um
+      delaynet_24              57 um     delaynet_21            8 um
+      delaynet_23              11 um     delaynet_24           57 um
+      net17147                138 um     delaynet_23           11 um
+      clknet_2_0_0             43 um     net17147             138 um
+      clknet_1_0_0             65 um     (then as for bank 8)
+      clknet_0                 49 um
+      net17145, net17146   83, 84 um
+      aclk                     34 um
+
+    engine 1 data gate (50, 62)        engine 0 data gate (51, 149)
+      net17147                138 um     delaybuf_branch_2, _1  1 um
+      clknet_2_0_0             43 um     clknet_2_1_0         105 um
+      (then as for bank 8)               delaynet_33           19 um
+                                         clknet_1_0_0          65 um
+
+``net17147`` is driven by ``wire17163`` (``BUFx24`` at 137, 112), a
+buffer that the tree builder's own repair of long clock nets put in
+(it is in ``cts.odb``). It has two loads: ``delaybuf_23_aclk`` beside it
+and engine 1's data gate 138 um away. On placement estimates at FF the
+gate's clock arrives 65.7 ps after that buffer's output
+(``runs/eco_far_groups.rst``), so engine 1's branch is late by that wire.
+Bank 8's and bank 9's port gates hang below the near end of the same net
+through the builder's delay buffers, and bank 8's slot gates also carry
+two of the balancing stage's delay buffers (``delaybuf_branch_40``,
+``_41``), which that stage adds to branches it finds early on its
+estimate. Why the estimate found bank 8's branch early and the
+extraction finds it about 90 ps late was not read.
+
 Picture
 -------
 
