@@ -11,6 +11,11 @@ proc net_driver {net} {
     return ""
 }
 
+# A clock buffer, inverter, delay cell or gate, by its master's name.
+proc tree_cell {inst} {
+    return [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]
+}
+
 # A cell that the tree builder hangs on a leaf as a dummy load: a buffer or
 # inverter (CKINVDC in this kit) whose output drives nothing.
 proc dummy_load {inst} {

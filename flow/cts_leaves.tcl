@@ -28,7 +28,7 @@ proc leaf_sinks {net} {
             lappend loads $inst
             continue
         }
-        if {[$master isBlock] || [regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
+        if {[$master isBlock] || [tree_cell $inst]} {
             return ""
         }
         lassign [$iterm getAvgXY] found x y

@@ -235,11 +235,6 @@ proc point_of {iterm} {
     return [list $x $y]
 }
 
-# A clock buffer, inverter or gate, by its master's name.
-proc tree_cell {inst} {
-    return [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]
-}
-
 # A net is an inner clock net when it drives a clock buffer, inverter or
 # gate other than a dummy load.
 proc inner_net {net} {
