@@ -527,9 +527,9 @@ low common buffer. Each chain then ends on its flip-flop nearest the
 ``scan_out`` port buffer among those below no clock gate. The last stage
 drives an output port, so it counts among the registers on port paths,
 which sign-off holds within 5% of the period (50 ps) of their mean at
-every corner; chains that ended on the walk's last leaf put their ends
-behind late gates, up to 72.0 ps from the mean at SS
-(``runs/signoff_leaf_loads.rst``). The target for the tree is a spread of at most 100 ps
+every corner. Ended on the walk's last leaf, all fifteen ``aclk`` chains
+ended behind clock gates, and the two worst port registers, up to 72.0 ps
+from the mean at SS, were chain ends (``runs/scan_chain_ends.rst``). The target for the tree is a spread of at most 100 ps
 among the ``aclk`` registers and macros at SS and at most 60 ps of clock
 slew at any clock pin at TT. ``make clock-report`` measures both, with the
 insertion delay of every gate's branch, on the final database with its

@@ -63,10 +63,11 @@ set clock_order [clock_order]
 # THE LAST STAGE
 # The last stage of a chain drives scan_out, so sign-off counts it among
 # the registers on port paths, which must be clocked within 50 ps of their
-# mean at every corner. Ending on the walk's last leaf put five chains'
-# ends behind clock gates: the worst, bank 8's write-entry data and engine
-# 1's bypass registers, came 72.0 ps from the mean at SS and 61.7 ps at TT
-# (runs/signoff_leaf_loads.rst, runs/route_leaf_loads.rst). So each chain
+# mean at every corner. Ending on the walk's last leaf put all fifteen
+# aclk chains' ends behind clock gates, and the two worst port registers,
+# bank 8's write-entry data (72.0 ps from the mean at SS) and engine 1's
+# bypass (61.7 ps at TT), were the ends of chains 3 and 1
+# (runs/scan_chain_ends.rst). So each chain
 # ends instead on its flip-flop nearest the scan_out port buffer among
 # those below no clock gate; a chain without one keeps its walk.
 proc free_running_tail {walk buffer} {

@@ -60,4 +60,8 @@ run has a record:
   rebuilt base after the Vt rounds: slack passes; clocks and electrical
   open, with the nets behind each.
 - ``eco_far_groups.rst``: the ECO stage with copies of clock buffers for
-  far groups of loads, on the routed rebuilt base; not finished.
+  far groups of loads, on the routed rebuilt base: the first run stopped
+  in the router (DRT-1231); the copy at engine 1's data gate made its
+  clock 52 ps later, so copies are limited to 40 um; the second run.
+- ``scan_chain_ends.rst``: the port registers over the skew limit are
+  scan chain ends behind clock gates; chains now end below no gate.
