@@ -62,6 +62,7 @@ run has a record:
 - ``eco_far_groups.rst``: the ECO stage with copies of clock buffers for
   far groups of loads, on the routed rebuilt base: the first run stopped
   in the router (DRT-1231); the copy at engine 1's data gate made its
-  clock 52 ps later, so copies are limited to 40 um; the second run.
+  clock 52 ps later, so copies are limited to 40 um; the second run
+  stopped on the same pin; no routed result.
 - ``scan_chain_ends.rst``: the port registers over the skew limit are
   scan chain ends behind clock gates; chains now end below no gate.

@@ -177,5 +177,42 @@ change neither setup nor hold. The stage's own mixed figures still read
 -31.4 ps of hold at FF after the edits (``reports/eco_moved.txt``),
 against -2.1 ps before them: that session keeps the old extracted values
 of the edited clock nets, whose far pins now sit on other nets, so it is
-no guide here. The stage was then run in full from ``final.odb``; its
-result is recorded below when it ends.
+no guide here.
+
+The second run
+--------------
+
+``make eco THREADS=4`` at ``91521c2`` (router on 12 threads), from
+``final.odb`` and ``final.spef``, alone on the machine except for the
+delta's global route in its first 70 minutes. The repair found 44 slew
+misses and inserted 41 buffers on 43 nets, as before; 182 nets were routed
+again (190 in the first run). 47 cells added, resized or moved, none of
+their pins without an access point. From ``logs/eco.log``:
+
+=====================  =====================  =====================
+Router                 first run (764574f)    second run (91521c2)
+=====================  =====================  =====================
+Pass 0                 2,318 markers, 1 h 57  2,090 markers, 1 h 31
+Pass 1                 611 markers, 1 h 36    606 markers, 1 h 17
+Pass 2                 stopped at 90%         stopped at 90%
+                       (564 markers)          (558 markers)
+Peak by its count      39.9 GB                46.9 GB
+Stage, wall clock      4 h 43 min             3 h 54 min
+=====================  =====================  =====================
+
+It stopped on the same pin::
+
+    [ERROR DRT-1231] Pin placement.reorder.lane\[3\].slot\[1\].word\[20\]$_DFF_P_/SE does not have access point
+
+and wrote no ``eco.odb``. Read from ``eco.unrouted.odb`` of this run, no
+cell that the ECO added or moved stands within 2 um of that flip-flop:
+its neighbours are the placement's own cells. The stop is therefore not
+caused by a neighbour that the ECO put in, and it repeats at the same
+point of the same pass on both inputs. The remedy known for this message
+on an ECO (remove the wire of that pin's net too and route again) was not
+tried: each try costs the router's first two passes (2 h 50 min here),
+and the names of these nets belong to this layout, which the next tree
+build replaces.
+
+So the ECO has no routed result on this layout, and the clock slew and
+data slew misses of ``runs/signoff_leaf_loads.rst`` stand.

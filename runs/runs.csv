@@ -71,3 +71,4 @@ signoff_leaf_loads,4,313.2 x 195.48,sign-off (signoff 1.6d),,,,,,,,on vtclose_le
 eco_far_groups,4,313.2 x 195.48,"ECO (stopped, DRT-1231)",,,,,,,,on final_leaf_loads at 764574f: 8 clock nets over 60 ps at SS; 8 buffer copies for far groups and 1 leaf buffer moved; repair inserted 41 buffers on 43 nets; mixed estimate after the clock edits -64.7 ps at SS and -34.3 ps hold at FF (from -21.3 and -2.1); 190 nets routed again; router pass 0 2318 markers in 1 h 57 min (39.9 GB peak by its count); pass 1 611 markers in 1 h 36 min; pass 2 stopped at 90% with 564 markers on DRT-1231 (an untouched flip-flop's SE pin) after 4 h 43 min; no database
 eco_reach_probe,4,313.2 x 195.48,ECO to global route (probe),-30.9,-261.1,-40.6,,,,,"on final_leaf_loads at 91521c2, stopped before pin access: 5 copies (3 groups over 40 um left); like-for-like placement estimates at one corner against final.odb: SS setup -30.9 / -261.1 TNS both, FF hold -40.6 both (TNS -6912 against -6971); the 764574f copies gave -49.4 and -30427"
 delta_groute_third,4,313.2 x 195.48,global route (stopped),-35.5,-18981,-49.5,,,,,delta on cts_leaf_loads (a1660db scripts): repair estimates; setup repair ended at -35.5 ps (21 endpoints; engine[2] command.index[12]); hold repair stuck at -49.5 ps on bank 11 write_entry[0].data[36] SI for 1200 iterations; stopped after 2 h 2 min for memory; no database
+eco_reach,4,313.2 x 195.48,"ECO (stopped, DRT-1231)",,,,,,,,on final_leaf_loads at 91521c2: 5 buffer copies and 1 leaf move; 41 repair buffers on 43 nets; 182 nets routed again; router pass 0 2090 markers in 1 h 31 min; pass 1 606 in 1 h 17 min; pass 2 stopped at 90% with 558 markers on DRT-1231 on the same untouched flip-flop SE pin as the first run; 3 h 54 min; 46.9 GB peak; no database
