@@ -205,8 +205,9 @@ It stopped on the same pin::
     [ERROR DRT-1231] Pin placement.reorder.lane\[3\].slot\[1\].word\[20\]$_DFF_P_/SE does not have access point
 
 and wrote no ``eco.odb``. Read from ``eco.unrouted.odb`` of this run, no
-cell that the ECO added or moved stands within 2 um of that flip-flop:
-its neighbours are the placement's own cells. The stop is therefore not
+cell that the ECO added or moved stands within 2 um of that flip-flop
+along its row or in the row above or below: its neighbours are the
+placement's own cells. The stop is therefore not
 caused by a neighbour that the ECO put in, and it repeats at the same
 point of the same pass on both inputs. The remedy known for this message
 on an ECO (remove the wire of that pin's net too and route again) was not
