@@ -69,3 +69,22 @@ late write-entry branches of the bank ports are the same structure as
 the base's (bank 8 and 9, ``make clock-report``), which the tree stage
 has to balance. The next delta run starts from the tree again, since the
 tree stage changed after this run (scan chains end below no clock gate).
+
+Clock tree with the chain ends below no gate
+--------------------------------------------
+
+``make delta-cts THREADS=8`` at ``89329e2`` (tree scripts of ``6fa0f97``
+and ``1a7fee1``), alone on the machine, 31 min. From ``logs/cts.log`` and
+``reports/cts_summary.txt``:
+
+- ``scan: 16 chains end on a flip-flop below no clock gate, 0 below a
+  gate``; 61 buffers of the old chain order removed;
+- 468 of 2,128 leaf buffers moved to their sinks' centre (468 before the
+  shared tree-cell test);
+- 2,641 clock buffers, 5,031 hold buffers (5,024 before), 200,831
+  instances;
+- setup -10.1 ps at SS (TNS -22.5 ps, was -28.9 ps), hold +14.0 ps at FF,
+  the same worst figures as the tree before the change.
+
+Its global route (``make delta-groute THREADS=8``) was started next and
+had not ended when this record was written.

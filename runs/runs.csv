@@ -72,3 +72,4 @@ eco_far_groups,4,313.2 x 195.48,"ECO (stopped, DRT-1231)",,,,,,,,on final_leaf_l
 eco_reach_probe,4,313.2 x 195.48,ECO to global route (probe),-30.9,-261.1,-40.6,,,,,"on final_leaf_loads at 91521c2, stopped before pin access: 5 copies (3 groups over 40 um left); like-for-like placement estimates at one corner against final.odb: SS setup -30.9 / -261.1 TNS both, FF hold -40.6 both (TNS -6912 against -6971); the 764574f copies gave -49.4 and -30427"
 delta_groute_third,4,313.2 x 195.48,global route (stopped),-35.5,-18981,-49.5,,,,,delta on cts_leaf_loads (a1660db scripts): repair estimates; setup repair ended at -35.5 ps (21 endpoints; engine[2] command.index[12]); hold repair stuck at -49.5 ps on bank 11 write_entry[0].data[36] SI for 1200 iterations; stopped after 2 h 2 min for memory; no database
 eco_reach,4,313.2 x 195.48,"ECO (stopped, DRT-1231)",,,,,,,,on final_leaf_loads at 91521c2: 5 buffer copies and 1 leaf move; 41 repair buffers on 43 nets; 182 nets routed again; router pass 0 2090 markers in 1 h 31 min; pass 1 606 in 1 h 17 min; pass 2 stopped at 90% with 558 markers on DRT-1231 on the same untouched flip-flop SE pin as the first run; 3 h 54 min; 46.9 GB peak; no database
+delta_cts_chain_ends,4,313.2 x 195.48,clock tree,-10.1,-22.5,14.0,,,39353,200831,delta at 89329e2 (tree scripts 6fa0f97 and 1a7fee1): 16 scan chains end below no clock gate; 468 leaf buffers moved; 2641 clock buffers and 5031 hold buffers; 31 min
