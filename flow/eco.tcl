@@ -159,9 +159,10 @@ proc legalize_changed {} {
 # spread over 44 um, with their buffers about 30 um from their sinks, and
 # reached 219 ps of slew at TT against 60 ps (runs/clock_leaf_wires.rst).
 # Cutting them into groups with new buffers loaded their parent nets and
-# made the tree worse (runs/eco_stage.rst). Here each buffer that drives a leaf net with a sink over the
-# limit at the slow corner moves to the centre of its sinks, so that the
-# distance is carried by its input net, a clock net above the leaves on the
+# made the tree worse (runs/eco_stage.rst). Here each buffer that drives a
+# leaf net with a sink over the limit at the slow corner moves to the
+# centre of its sinks, so that the distance is carried by its input net,
+# a clock net above the leaves, which the global router may take on the
 # clock layers, and no cell is added to the tree.
 source flow/clock_nets.tcl
 
