@@ -15,6 +15,10 @@ export SETUP_MARGIN    ?= 10
 export HOLD_MARGIN     ?= 15
 export HOLD_CELLS      := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export TNS_END_PERCENT ?= 100
+# Rounds of branch balance on the global routes (flow/route_clock.tcl): on
+# the earlier base's routes two rounds took the branches from -12.6 to
+# +112.9 ps of the free-running registers' mean to -34.0 to +34.6 ps.
+export ROUTE_CLOCK_ROUNDS ?= 4
 export ROUTE_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 # Repair on global routes: with it off, the routed base kept 1,082 slew
 # misses up to 635 ps on long wires that placement's estimate had not seen,
@@ -75,7 +79,7 @@ export VT_SLEW_GUARD   ?= 250
 export VIEW_CORNERS    := SS TT FF
 
 cts_SETTINGS := CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_STEP CTS_BRANCH_FANOUT CTS_LEAF_DISTANCE SETUP_MARGIN HOLD_MARGIN HOLD_CELLS TNS_END_PERCENT
-groute_SETTINGS := ROUTE_LAYER_ADJUSTMENT ROUTE_REPAIR ROUTE_SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS TNS_END_PERCENT
+groute_SETTINGS := CTS_BUFFER CTS_DELAY_STEP CTS_BRANCH_FANOUT ROUTE_CLOCK_ROUNDS ROUTE_LAYER_ADJUSTMENT ROUTE_REPAIR ROUTE_SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS TNS_END_PERCENT
 route_SETTINGS := ROUTE_THREADS
 final_SETTINGS := FILL_CELLS
 eco_SETTINGS := ECO_SPEF_SLOW ECO_SPEF_FAST ECO_CLOCK_SLEW ECO_LEAF_DISTANCE ECO_CLONE_DISTANCE ECO_GROUP_DISTANCE ECO_CLONE_REACH ECO_SLEW_MARGIN FILL_CELLS ECO_ROUTE_PASSES
@@ -111,7 +115,7 @@ $(B)/cts.sig: $(B)/place.sig FORCE
 	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/cts.tcl flow/clock_nets.tcl flow/cts_leaves.tcl flow/cts_balance.tcl flow/scan_reorder.tcl $(SDC))
 
 $(B)/groute.sig: $(B)/cts.sig FORCE
-	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/groute.tcl $(SDC))
+	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/groute.tcl flow/route_clock.tcl flow/clock_nets.tcl flow/cts_balance.tcl $(SDC))
 
 $(B)/route.sig: $(B)/groute.sig FORCE
 	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/route.tcl $(SDC))

@@ -1,4 +1,5 @@
-# Clock net procedures shared by the clock-tree stage and the ECO.
+# Clock net procedures shared by the clock-tree stage, the global route and
+# the ECO.
 
 # The instance terminal that drives a net, or "" for a net driven from a
 # port or not at all.
@@ -29,4 +30,18 @@ proc dummy_load {inst} {
         }
     }
     return 1
+}
+
+# A clock buffer placed at x y, driven from input, and its new output net.
+# The globals block and buffer_master name the block and the buffer cell.
+proc add_clock_buffer {name net_name input x y} {
+    global block buffer_master
+    set inst [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block $net_name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $output
 }

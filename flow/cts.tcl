@@ -41,19 +41,6 @@ clock_tree_synthesis -root_buf $buffer -buf_list $buffer \
 
 source flow/clock_nets.tcl
 
-# A clock buffer placed at x y, driven from input, and its new output net.
-proc add_clock_buffer {name net_name input x y} {
-    global block buffer_master
-    set inst [odb::dbInst_create $block $buffer_master $name]
-    set output [odb::dbNet_create $block $net_name]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $output
-}
-
 # Leaf nets of the tree below root: nets reached through buffers only, so
 # none lies behind a clock gate, that drive anything other than a buffer.
 proc clock_leaves {root} {
@@ -141,6 +128,13 @@ report_to cts_macro_clocks.txt {
 }
 detailed_placement
 source flow/cts_balance.tcl
+set balance_buffers 0
+sta::set_cmd_scene func_slow
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    balance_branches 12 $::env(CTS_DELAY_STEP) delaybuf_branch
+    detailed_placement
+}
 
 # SCAN CHAINS BY CLOCK LEAF
 set scan_chain_file $build/reports/scan_chains.txt

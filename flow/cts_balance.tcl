@@ -13,6 +13,9 @@
 # loads. Without a cap, one delay net took 33 gates of the drain's reorder
 # slots over 45 um and reached 157 ps of slew at TT on estimated wires; a
 # branch left late stays inside the free-running registers' spread.
+# The clock-tree stage balances on placement estimates and the global route
+# again on the routes (flow/groute.tcl); each estimates the parasitics
+# before it calls balance_branches, whose delay buffers take prefix's name.
 
 # The clock gate or macro clock buffer whose output a clock net hangs
 # below, through buffers only.
@@ -70,9 +73,8 @@ proc branch_arrivals {} {
     return $branches
 }
 
-proc balance_branches {tolerance step} {
+proc balance_branches {tolerance step prefix} {
     global balance_buffers
-    estimate_parasitics -placement
     set branches [branch_arrivals]
     lassign [dict get $branches free] sum count
     set target [expr {$sum / $count}]
@@ -123,7 +125,7 @@ proc balance_branches {tolerance step} {
             set net [$clock_pin getNet]
             $clock_pin disconnect
             for {set i 0} {$i < $count} {incr i} {
-                set name delaybuf_branch_[incr balance_buffers]
+                set name ${prefix}_[incr balance_buffers]
                 set net [add_clock_buffer $name ${name}_net $net $x $y]
             }
             $clock_pin connect $net
@@ -131,11 +133,4 @@ proc balance_branches {tolerance step} {
         }
     }
     puts [format "cts: branches to %.1f ps, %d taken from higher nets, %d delayed" $target $moved $delayed]
-}
-
-set balance_buffers 0
-sta::set_cmd_scene func_slow
-for {set round 0} {$round < 2} {incr round} {
-    balance_branches 12 $::env(CTS_DELAY_STEP)
-    detailed_placement
 }

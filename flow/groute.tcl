@@ -28,6 +28,7 @@ report_to route_global.txt {
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+source flow/route_clock.tcl
 report_to route_before_repair.txt {
     report_scene_slacks
 }
