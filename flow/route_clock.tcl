@@ -23,6 +23,34 @@ set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
 sta::set_cmd_scene func_slow
 
+# The clock port that a clock net hangs below, through buffers, inverters
+# and gates, or "".
+proc clock_port {net} {
+    global clock_ports
+    set name [$net getName]
+    if {[info exists clock_ports($name)]} {
+        return $clock_ports($name)
+    }
+    set port ""
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        foreach bterm [$net getBTerms] {
+            set port [$bterm getName]
+        }
+    } else {
+        set inst [$driver getInst]
+        foreach input {A CLK} {
+            set iterm [$inst findITerm $input]
+            if {$iterm ne "NULL" && [tree_cell $inst] && [$iterm getNet] ne "NULL"} {
+                set port [clock_port [$iterm getNet]]
+                break
+            }
+        }
+    }
+    set clock_ports($name) $port
+    return $port
+}
+
 # Clock buffers and inverters that drive no load.
 proc idle_clock_buffers {} {
     global block
@@ -84,7 +112,7 @@ proc report_branch_offsets {} {
         set inst [$iterm getInst]
         set net [$iterm getNet]
         if {$net eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
-            || [branch_head $net] ne ""} {
+            || [branch_head $net] ne "" || [clock_port $net] ne "aclk"} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
@@ -94,7 +122,7 @@ proc report_branch_offsets {} {
     }
     set free [lsort -real $free]
     set n [llength $free]
-    puts [format "free-running register arrivals: min %.1f, 1%% %.1f, 99%% %.1f, max %.1f ps" \
+    puts [format "free-running aclk register arrivals: min %.1f, 1%% %.1f, 99%% %.1f, max %.1f ps" \
         [lindex $free 0] [lindex $free [expr {$n / 100}]] [lindex $free [expr {$n - 1 - $n / 100}]] [lindex $free end]]
     set late [lrange [lreverse $rows] 0 9]
     puts [format "free-running registers: %d, mean arrival %.1f ps" $count $target]
@@ -110,6 +138,55 @@ proc report_branch_offsets {} {
     }
 }
 
+# FREE-RUNNING LEAVES
+# On the earlier base's global routes the free-running registers themselves
+# spread from 477.4 ps (1%) to 580.5 ps (99%) about a 506.4 ps mean. With
+# ROUTE_CLOCK_LEAVES set, each leaf buffer of the free-running tree counts
+# as a branch of its own in the balance, so that an early leaf gets delay
+# buffers ahead of it and a late one takes its clock from a higher net.
+# balance_branches reads its branches from branch_arrivals, which is
+# therefore stood in for, for the one call, by leaf_branch_arrivals; the
+# target stays the mean of all free-running registers.
+proc leaf_branch_arrivals {} {
+    set branches [gate_branch_arrivals]
+    foreach pin [get_pins -hierarchical -filter "is_clock==1" *] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
+            || [branch_head $net] ne "" || [clock_port $net] ne "aclk"} {
+            continue
+        }
+        set driver [net_driver $net]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$driver eq "" || $arrival eq ""} {
+            continue
+        }
+        set leaf [$driver getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]]} {
+            continue
+        }
+        set key [$leaf getName]
+        if {![dict exists $branches $key]} {
+            dict set branches $key [list 0.0 0 $leaf]
+        }
+        lassign [dict get $branches $key] sum count
+        dict set branches $key [list [expr {$sum + $arrival}] [incr count] $leaf]
+    }
+    return $branches
+}
+
+proc balance_with_leaves {tolerance step prefix} {
+    rename branch_arrivals gate_branch_arrivals
+    rename leaf_branch_arrivals branch_arrivals
+    try {
+        balance_branches $tolerance $step $prefix
+    } finally {
+        rename branch_arrivals leaf_branch_arrivals
+        rename gate_branch_arrivals branch_arrivals
+    }
+}
+
 report_to route_clock_before.txt {
     report_branch_offsets
 }
@@ -117,7 +194,11 @@ set dummies [lmap inst [idle_clock_buffers] {$inst getName}]
 set balance_buffers 0
 for {set round 0} {$round < $::env(ROUTE_CLOCK_ROUNDS)} {incr round} {
     global_route -start_incremental
-    balance_branches 12 $::env(CTS_DELAY_STEP) delaybuf_route
+    if {$::env(ROUTE_CLOCK_LEAVES)} {
+        balance_with_leaves 12 $::env(CTS_DELAY_STEP) delaybuf_route
+    } else {
+        balance_branches 12 $::env(CTS_DELAY_STEP) delaybuf_route
+    }
     puts "route_clock: [remove_idle_clock_buffers $dummies] idle clock buffers removed"
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/route_congestion_clock.rpt
