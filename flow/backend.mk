@@ -20,6 +20,9 @@ export TNS_END_PERCENT ?= 100
 # +112.9 ps of the free-running registers' mean to -34.0 to +34.6 ps.
 export ROUTE_CLOCK_ROUNDS ?= 4
 # With 1, the free-running tree's leaf buffers are balanced as branches too.
+# On the earlier base's routes that chased a rising mean and widened the
+# free-running registers' spread from 102.1 to 118.4 ps (runs/route_clock.rst),
+# so it stays off.
 export ROUTE_CLOCK_LEAVES ?= 0
 export ROUTE_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 # Repair on global routes: with it off, the routed base kept 1,082 slew

@@ -66,3 +66,8 @@ run has a record:
   stopped on the same pin; no routed result.
 - ``scan_chain_ends.rst``: the port registers over the skew limit are
   scan chain ends behind clock gates; chains now end below no gate.
+- ``route_clock.rst``: why the bank-port branches arrive late on routed
+  wires (detoured upper clock nets that the placement estimate cannot
+  see, and that the global routes do show), and the branch balance that
+  the global route stage now runs on its own routes; the free-running
+  leaves balanced the same way made the spread worse.

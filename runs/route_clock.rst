@@ -1,0 +1,136 @@
+Clock branches balanced on the global routes
+============================================
+
+Why the routed base's bank-port branches arrive late although the
+clock-tree stage balanced them, and what the global route stage now does
+about it (``flow/route_clock.tcl``, ``8224eed``).
+
+Three timings of one branch
+---------------------------
+
+One path was timed at SS with the clock path written out, capture at a
+bank 8 read slot register (``window.bank[8].port.slot[0].data[41]``,
+below ``window.bank[8].port.slot[0].gate``), on the same layout three ways:
+``final.odb`` of ``runs/route_leaf_loads.rst`` on placement estimates (the
+clock-tree stage's view), ``groute.odb`` of the same run on its global
+routes (``estimate_parasitics -global_routing``), and ``final.odb`` with
+its extraction ``final.spef``. Probe sessions of one corner each
+(``report_checks -format full_clock_expanded``), not a flow stage.
+
+Clock arrival at SS, ps:
+
+============================================  ==========  ===========  ==========
+Pin                                           placement   global       extracted
+                                              estimate    routes
+============================================  ==========  ===========  ==========
+``clkbuf_2_0_0_aclk`` output (gates' tree)    192.7       249.0        223.0
+``wire17163`` output                          226.2       304.5        276.3
+``clkbuf_leaf_0_aclk`` output                 295.9       407.0        378.8
+bank 8 slot 0 gate ``GCLK``                   348.2       462.6        430.8
+bank 8 slot 0 register ``CLK``                411.1       536.4        497.9
+channel 1 return register (free-running)      452.5       482.9        443.6
+engine 1 ``reader.slot_data[7][50]``          403.8       482.6        457.8
+bank 5 slot 0 register                        412.4       505.1        471.5
+============================================  ==========  ===========  ==========
+
+Against the channel 1 return register, the bank 8 slot register is 41.4 ps
+early on placement estimates, 53.5 ps late on global routes and 54.3 ps
+late on extracted wires; engine 1's is -48.7, -0.3 and +14.2 ps; bank 5's
+-40.1, +22.2 and +27.9 ps. The global routes carry every figure about 35
+ps later than extraction does, but each branch's offset from the
+free-running register within 15 ps of its extracted offset, where the
+placement estimate is off by up to 96 ps.
+
+Where the time goes
+-------------------
+
+The wire is the difference. Load on the nets of the path (fF, at the
+driver's output), placement estimate against extraction: 14.5 against
+31.1 at ``clkbuf_1_0_0_aclk``, 10.8 against 19.5 at ``clkbuf_2_0_0_aclk``,
+13.3 against 27.1 at ``delaybuf_24_aclk``. ``scripts/clock_wires.tcl`` on
+``final.odb`` gives the routed lengths: ``clknet_1_0_0_aclk`` (driver at
+x 138.5, y 93.6; sinks at 130.2, 106.5 and 176.6, 111.6) runs 141.0 um
+(43.5 um on M4, 95.9 um on M5 to M7) where a Steiner tree of its three
+pins is about 67 um: its route goes south to y 63 to 67 um and east along
+it before it turns north to the far sink. ``clknet_2_0_0_aclk`` runs 103.9 um for sinks
+40.6 um away, ``delaynet_24_aclk`` 124.8 um for 47.5 um. The macros block
+M1 to M4 only (the SRAM abstract's obstructions), so the detours are not
+round the macros. These nets keep to M4 to M7 (the flow's clock layers),
+where the crossbar buses are planned over the banks (the specification's
+floorplan section); whether they are what the route goes round was not
+read, nor the congestion along it.
+
+The placement estimate, a Steiner tree on M5, cannot see such detours, so
+the tree stage balanced a tree whose upper nets are routed up to 2.5 times
+as long; the global router makes the same detours as the detailed router
+(the global-route column above), so its parasitics can judge the branches.
+
+The change
+----------
+
+``flow/groute.tcl`` now runs ``flow/route_clock.tcl`` right after global
+routing, before any repair. It times func_slow on the global routes and
+runs the tree stage's branch balance (``flow/cts_balance.tcl``) again: each
+clock gate's branch and each macro clock buffer is brought within 12 ps of
+the free-running registers' mean, a late one by taking its clock from a
+higher net (at most 4 levels up, onto a net of fewer than 8 loads), an
+early one by a delay buffer ahead of it for each 18 ps. Each round is one
+incremental global route, legalization and new parasitics, and the delay
+buffers that a moved branch leaves idle are removed (the tree builder's
+dummy loads excepted). ``ROUTE_CLOCK_ROUNDS`` (4) rounds run; the branch
+offsets before and after go to ``reports/route_clock_before.txt`` and
+``reports/route_clock_after.txt``.
+
+Trial on the earlier base's global routes
+-----------------------------------------
+
+The script was run in a scratch session (4 threads) on ``groute.odb`` of
+``runs/route_leaf_loads.rst``, whose tree is the one routed there, with
+the global routes read back from the database::
+
+                                       before       after 2 rounds
+    free-running registers' mean        506.4 ps     506.4 ps
+    branches (134), offset from it      -12.6 to     -34.0 to
+                                        +112.9 ps    +34.6 ps
+    latest                              bank 8 slot 1 (+112.9),
+                                        bank 8 slot 0 (+108.7),
+                                        bank 6 slot 0 (+102.4)
+    moves                               round 1: 36 taken from higher nets,
+                                        5 delayed, 14 idle buffers removed;
+                                        round 2: 8 and 8, none removed
+
+A third round moved none and delayed 2. After it the latest branches were
+drain reorder slots (lane 3 slots 6 and 7, +29.0 and +34.6 ps), bank 6's
+write entry 3 (+29.4 ps), three macro clock buffers (+18.6 to +23.2 ps)
+and engine 1's data gate (+21.7 ps), none of which found a higher net that
+brought it nearer; the earliest were bank 9's write entries 3 and 0 (-34.0
+and -27.7 ps). The free-running registers themselves spread from 477.4 ps
+(1%) to 580.5 ps (99%) on those routes, which the branch balance does not
+touch.
+
+The free-running leaves as branches (``ROUTE_CLOCK_LEAVES=1``)
+----------------------------------------------------------------
+
+The same trial with each leaf buffer of the free-running tree counted as a
+branch of its own (``ROUTE_CLOCK_LEAVES=1``, the option of ``d6d0272``), four
+rounds::
+
+    round   target (mean)   taken from higher nets   delayed
+    1       506.4 ps        51                       205
+    2       516.5 ps        18                       170
+    3       534.2 ps        44                       689
+    4       550.0 ps         2                       562
+
+                               before           after 4 rounds
+    free-running registers     478.5 (1%) to    537.5 (1%) to
+                               580.6 ps (99%)   655.9 ps (99%)
+    their mean                 506.4 ps         560.3 ps
+    branches                   -12.6 to         -29.7 to
+                               +112.9 ps        +71.7 ps
+
+The late leaves found few higher nets to move to, while each round's
+delay buffers raised the mean that the next round aimed at, so the target
+ran away: the spread grew from 102.1 to 118.4 ps and the tree got 54 ps
+later. The option is left off (``ROUTE_CLOCK_LEAVES=0``); a balance of the
+free-running leaves would need a target that stays put and a way to make
+the late tail earlier, which this balance does not have.
