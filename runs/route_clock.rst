@@ -99,14 +99,17 @@ the global routes read back from the database::
                                         5 delayed, 14 idle buffers removed;
                                         round 2: 8 and 8, none removed
 
-A third round moved none and delayed 2. After it the latest branches were
-drain reorder slots (lane 3 slots 6 and 7, +29.0 and +34.6 ps), bank 6's
-write entry 3 (+29.4 ps), three macro clock buffers (+18.6 to +23.2 ps)
-and engine 1's data gate (+21.7 ps), none of which found a higher net that
-brought it nearer; the earliest were bank 9's write entries 3 and 0 (-34.0
-and -27.7 ps). The free-running registers themselves spread from 477.4 ps
-(1%) to 580.5 ps (99%) on those routes, which the branch balance does not
-touch.
+A second trial with the stage's four rounds gave the same first two
+rounds; the third moved none and delayed 2, the fourth changed nothing.
+After it the branches stood -11.0 to +34.6 ps from the mean. The latest
+were drain reorder slots (lane 3 slots 7 and 6, +34.6 and +29.0 ps),
+bank 6's write entry 3 (+29.4 ps), engine 1's data gate (+21.7 ps) and
+three macro clock buffers (+18.6 to +23.2 ps), none of which found a
+higher net that brought it nearer; bank 9's write entries, -34.0 and
+-27.7 ps after two rounds, were within the tolerance. The free-running
+registers themselves spread from 477.4 ps (1%) to 580.5 ps (99%) on those
+routes (with the 89 pclk registers counted, as the report then did),
+which the branch balance does not touch.
 
 The free-running leaves as branches (``ROUTE_CLOCK_LEAVES=1``)
 ----------------------------------------------------------------

@@ -74,5 +74,5 @@ delta_groute_third,4,313.2 x 195.48,global route (stopped),-35.5,-18981,-49.5,,,
 eco_reach,4,313.2 x 195.48,"ECO (stopped, DRT-1231)",,,,,,,,on final_leaf_loads at 91521c2: 5 buffer copies and 1 leaf move; 41 repair buffers on 43 nets; 182 nets routed again; router pass 0 2090 markers in 1 h 31 min; pass 1 606 in 1 h 17 min; pass 2 stopped at 90% with 558 markers on DRT-1231 on the same untouched flip-flop SE pin as the first run; 3 h 54 min; 46.9 GB peak; no database
 delta_cts_chain_ends,4,313.2 x 195.48,clock tree,-10.1,-22.5,14.0,,,39353,200831,delta at 89329e2 (tree scripts 6fa0f97 and 1a7fee1): 16 scan chains end below no clock gate; 468 leaf buffers moved; 2641 clock buffers and 5031 hold buffers; 31 min
 base_cts_chain_ends,4,313.2 x 195.48,clock tree,-24.4,-79.2,13.8,,,38132,191601,base at 8224eed (tree scripts as 6fa0f97 and 1a7fee1; balance procedures shared with the global route): 16 scan chains end below no clock gate; 525 leaf buffers moved; 2563 clock buffers and 5088 hold buffers; 32 min
-route_clock_trial,4,313.2 x 195.48,clock balance on global routes (trial),,,,,,,,"scratch session on groute.odb of route_leaf_loads with flow/route_clock.tcl of 8224eed: gate and macro branches from -12.6..+112.9 ps of the free-running mean (506.4 ps) to -34.0..+34.6 ps; round 1 36 moved up, 5 delayed, 14 idle buffers removed; round 2 8 and 8; round 3 0 and 2"
+route_clock_trial,4,313.2 x 195.48,clock balance on global routes (trial),,,,,,,,"scratch session on groute.odb of route_leaf_loads with flow/route_clock.tcl of 8224eed: gate and macro branches from -12.6..+112.9 ps of the free-running mean (506.4 ps) to -34.0..+34.6 ps after 2 rounds and -11.0..+34.6 ps after 4; round 1 36 moved up, 5 delayed, 14 idle buffers removed; round 2 8 and 8; round 3 0 and 2; round 4 none"
 route_clock_leaves_trial,4,313.2 x 195.48,clock balance on global routes (trial),,,,,,,,"as route_clock_trial with ROUTE_CLOCK_LEAVES=1, 4 rounds: target rose 506.4 to 550.0 ps; 1628 leaf or branch delays; free-running registers 478.5..580.6 ps (1%..99%) became 537.5..655.9 ps; branches -29.7..+71.7 ps; worse, option left off"
