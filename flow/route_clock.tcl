@@ -3,8 +3,8 @@
 # buffers against the free-running registers on placement estimates, which
 # take each clock net as a Steiner tree on M5. The routed clock nets above
 # the leaves run up to 2.5 times that length (clknet_1_0_0_aclk: 141 um of
-# wire for sinks 56 um from its buffer, round the crossbar buses on M5 to
-# M7), so the routed base clocked bank 8's read slot registers 54 ps after
+# wire where a Steiner tree of its pins is about 67 um, runs/route_clock.rst),
+# so the routed base clocked bank 8's read slot registers 54 ps after
 # a channel return register where the estimate had them 41 ps ahead. The
 # global routes carry the same detours: on them the same pair stood 54 ps
 # apart, and every branch read was within 15 ps of its routed offset from
@@ -205,6 +205,13 @@ for {set round 0} {$round < $::env(ROUTE_CLOCK_ROUNDS)} {incr round} {
     global_connect
     estimate_parasitics -global_routing
 }
+# The edits above were made outside the resizer, whose parasitics state
+# keeps them as pending, and a parasitics estimate from the global routes
+# leaves that state as it is, so the next repair stopped on EST-0104
+# (inconsistent parasitics state). An estimate on placement clears it; the
+# estimate from the routes then replaces it.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_to route_clock_after.txt {
     report_branch_offsets
 }
