@@ -106,7 +106,8 @@ formal:
 	tests/formal/run.sh $(B)
 
 # Clock tree by branch: skew at SS and clock pin slew at TT, on extracted
-# wires where a SPEF is given.
+# wires where a SPEF is given, on the global routes kept in the database
+# with CLOCK_SPEF=global, and on placement estimates with CLOCK_SPEF empty.
 CLOCK_DB ?= $(B)/$(HANDOFF).odb
 CLOCK_SPEF ?= $(B)/$(HANDOFF).spef
 CLOCK_SKEW_LIMIT := 100

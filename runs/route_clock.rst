@@ -137,3 +137,24 @@ ran away: the spread grew from 102.1 to 118.4 ps and the tree got 54 ps
 later. The option is left off (``ROUTE_CLOCK_LEAVES=0``); a balance of the
 free-running leaves would need a target that stays put and a way to make
 the late tail earlier, which this balance does not have.
+
+The clock report on global routes
+---------------------------------
+
+``scripts/clock_report.tcl`` now takes ``CHECK_SPEF=global`` (``make
+clock-report CLOCK_SPEF=global``) to time the tree on the global routes
+kept in the database. On ``groute.odb`` of ``runs/route_leaf_loads.rst``
+at SS (run by hand, report to a scratch file)::
+
+                                 global routes    extracted, routed
+                                                  (runs/route_leaf_loads.rst)
+    aclk spread                  150.2 ps         153.4 ps
+    aclk mean arrival            516.1 ps         473.2 ps
+    latest sink                  bank 8 slot 1,   bank 8 slot 1,
+                                 626.0 ps         585.6 ps
+    free-running registers       475.8 to 584.7   432.2 to 532.1
+    gates' clock pins            317.8 to 502.3   288.7 to 469.1
+
+The global routes put the whole tree about 40 ps later than the
+extraction does, and the spread within 3.2 ps of it, so the clock figures
+can be judged on global routes before detailed routing.

@@ -16,8 +16,17 @@ source $kit/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc constraints/lacewing_func.sdc
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+# CHECK_SPEF names an extraction; "global" takes the global routes kept in
+# the database (a global route stage's result) on the flow's layers.
+set wires estimated
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) eq "global"} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    estimate_parasitics -global_routing
+    set wires "global-route"
+} elseif {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
+    set wires extracted
 } else {
     estimate_parasitics -placement
 }
@@ -135,7 +144,7 @@ proc stats {values} {
 
 # BY DOMAIN AND BRANCH
 set lines {}
-lappend lines "clock tree of $db at $corner, [expr {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" ? "extracted" : "estimated"}] wires"
+lappend lines "clock tree of $db at $corner, $wires wires"
 lappend lines ""
 lappend lines [format "%-5s %-44s %-8s %6s %7s %7s %7s %6s %6s %6s" \
     clock branch kind sinks min mean max spread levels slew]
