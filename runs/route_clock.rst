@@ -147,7 +147,8 @@ kept in the database. On ``groute.odb`` of ``runs/route_leaf_loads.rst``
 at SS (run by hand, report to a scratch file)::
 
                                  global routes    extracted, routed
-                                                  (runs/route_leaf_loads.rst)
+                                                  (vtclose.odb of
+                                                  runs/route_leaf_loads.rst)
     aclk spread                  150.2 ps         153.4 ps
     aclk mean arrival            516.1 ps         473.2 ps
     latest sink                  bank 8 slot 1,   bank 8 slot 1,
