@@ -19,11 +19,8 @@ export TNS_END_PERCENT ?= 100
 # the earlier base's routes two rounds took the branches from -12.6 to
 # +112.9 ps of the free-running registers' mean to -34.0 to +34.6 ps.
 export ROUTE_CLOCK_ROUNDS ?= 4
-# With 1, the free-running tree's leaf buffers are balanced as branches too.
-# On the earlier base's routes that chased a rising mean and widened the
-# free-running registers' spread from 102.1 to 118.4 ps (runs/route_clock.rst),
-# so it stays off.
-export ROUTE_CLOCK_LEAVES ?= 0
+# Rounds of the same balance after the repairs on global routes.
+export ROUTE_CLOCK_ROUNDS_AFTER ?= 2
 export ROUTE_LAYER_ADJUSTMENT ?= M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 # Repair on global routes: with it off, the routed base kept 1,082 slew
 # misses up to 635 ps on long wires that placement's estimate had not seen,
@@ -84,7 +81,7 @@ export VT_SLEW_GUARD   ?= 250
 export VIEW_CORNERS    := SS TT FF
 
 cts_SETTINGS := CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_STEP CTS_BRANCH_FANOUT CTS_LEAF_DISTANCE SETUP_MARGIN HOLD_MARGIN HOLD_CELLS TNS_END_PERCENT
-groute_SETTINGS := CTS_BUFFER CTS_DELAY_STEP CTS_BRANCH_FANOUT ROUTE_CLOCK_ROUNDS ROUTE_CLOCK_LEAVES ROUTE_LAYER_ADJUSTMENT ROUTE_REPAIR ROUTE_SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS TNS_END_PERCENT
+groute_SETTINGS := CTS_BUFFER CTS_DELAY_STEP CTS_BRANCH_FANOUT ROUTE_CLOCK_ROUNDS ROUTE_CLOCK_ROUNDS_AFTER ROUTE_LAYER_ADJUSTMENT ROUTE_REPAIR ROUTE_SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS TNS_END_PERCENT
 route_SETTINGS := ROUTE_THREADS
 final_SETTINGS := FILL_CELLS
 eco_SETTINGS := ECO_SPEF_SLOW ECO_SPEF_FAST ECO_CLOCK_SLEW ECO_LEAF_DISTANCE ECO_CLONE_DISTANCE ECO_GROUP_DISTANCE ECO_CLONE_REACH ECO_SLEW_MARGIN FILL_CELLS ECO_ROUTE_PASSES

@@ -60,6 +60,18 @@ if {$::env(ROUTE_REPAIR)} {
     repair_on_routes {
         repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
     }
+    # The repairs' buffers and their legalization move clock buffers, and
+    # the routes of their nets took some branches later again: on the base
+    # of 8224eed's tree bank 4's read slot 0 went from within +20 ps of the
+    # free-running registers' mean after the balance to +55 ps at the end
+    # (make clock-report CLOCK_SPEF=global, runs/route_clock.rst), with hold
+    # at FF left at -21.3 ps on bank 8's read slots. So the branches are
+    # balanced once more, and hold and slew repaired on the result.
+    balance_on_routes $::env(ROUTE_CLOCK_ROUNDS_AFTER) route_clock_repaired
+    repair_on_routes {
+        repair_hold
+        repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+    }
 }
 report_to route_global_timing.txt {
     report_scene_slacks

@@ -138,80 +138,36 @@ proc report_branch_offsets {} {
     }
 }
 
-# FREE-RUNNING LEAVES
-# On the earlier base's global routes the free-running registers themselves
-# spread from 477.4 ps (1%) to 580.5 ps (99%) about a 506.4 ps mean. With
-# ROUTE_CLOCK_LEAVES set, each leaf buffer of the free-running tree counts
-# as a branch of its own in the balance, so that an early leaf gets delay
-# buffers ahead of it and a late one takes its clock from a higher net.
-# balance_branches reads its branches from branch_arrivals, which is
-# therefore stood in for, for the one call, by leaf_branch_arrivals; the
-# target stays the mean of all free-running registers.
-proc leaf_branch_arrivals {} {
-    set branches [gate_branch_arrivals]
-    foreach pin [get_pins -hierarchical -filter "is_clock==1" *] {
-        set iterm [sta::sta_to_db_pin $pin]
-        set inst [$iterm getInst]
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
-            || [branch_head $net] ne "" || [clock_port $net] ne "aclk"} {
-            continue
-        }
-        set driver [net_driver $net]
-        set arrival [get_property $pin arrival_max_rise]
-        if {$driver eq "" || $arrival eq ""} {
-            continue
-        }
-        set leaf [$driver getInst]
-        if {![string match BUF* [[$leaf getMaster] getName]]} {
-            continue
-        }
-        set key [$leaf getName]
-        if {![dict exists $branches $key]} {
-            dict set branches $key [list 0.0 0 $leaf]
-        }
-        lassign [dict get $branches $key] sum count
-        dict set branches $key [list [expr {$sum + $arrival}] [incr count] $leaf]
-    }
-    return $branches
-}
-
-proc balance_with_leaves {tolerance step prefix} {
-    rename branch_arrivals gate_branch_arrivals
-    rename leaf_branch_arrivals branch_arrivals
-    try {
-        balance_branches $tolerance $step $prefix
-    } finally {
-        rename branch_arrivals leaf_branch_arrivals
-        rename gate_branch_arrivals branch_arrivals
-    }
-}
-
-report_to route_clock_before.txt {
-    report_branch_offsets
-}
+# Balance rounds on the global routes, with the branch offsets before and
+# after in reports/NAME_before.txt and NAME_after.txt. The tree builder's
+# dummy loads, idle from the start, are kept; buffers left idle by a round
+# are removed.
 set dummies [lmap inst [idle_clock_buffers] {$inst getName}]
 set balance_buffers 0
-for {set round 0} {$round < $::env(ROUTE_CLOCK_ROUNDS)} {incr round} {
-    global_route -start_incremental
-    if {$::env(ROUTE_CLOCK_LEAVES)} {
-        balance_with_leaves 12 $::env(CTS_DELAY_STEP) delaybuf_route
-    } else {
-        balance_branches 12 $::env(CTS_DELAY_STEP) delaybuf_route
+proc balance_on_routes {rounds name} {
+    global build dummies
+    report_to ${name}_before.txt {
+        report_branch_offsets
     }
-    puts "route_clock: [remove_idle_clock_buffers $dummies] idle clock buffers removed"
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build/reports/route_congestion_clock.rpt
-    global_connect
+    for {set round 0} {$round < $rounds} {incr round} {
+        global_route -start_incremental
+        balance_branches 12 $::env(CTS_DELAY_STEP) delaybuf_route
+        puts "route_clock: [remove_idle_clock_buffers $dummies] idle clock buffers removed"
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $build/reports/route_congestion_clock.rpt
+        global_connect
+        estimate_parasitics -global_routing
+    }
+    # The edits above were made outside the resizer, whose parasitics state
+    # keeps them as pending, and a parasitics estimate from the global routes
+    # leaves that state as it is, so the next repair stopped on EST-0104
+    # (inconsistent parasitics state). An estimate on placement clears it;
+    # the estimate from the routes then replaces it.
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
+    report_to ${name}_after.txt {
+        report_branch_offsets
+    }
 }
-# The edits above were made outside the resizer, whose parasitics state
-# keeps them as pending, and a parasitics estimate from the global routes
-# leaves that state as it is, so the next repair stopped on EST-0104
-# (inconsistent parasitics state). An estimate on placement clears it; the
-# estimate from the routes then replaces it.
-estimate_parasitics -placement
-estimate_parasitics -global_routing
-report_to route_clock_after.txt {
-    report_branch_offsets
-}
+
+balance_on_routes $::env(ROUTE_CLOCK_ROUNDS) route_clock
