@@ -159,3 +159,89 @@ at SS (run by hand, report to a scratch file)::
 The global routes put the whole tree about 40 ps later than the
 extraction does, and the spread within 3.2 ps of it, so the clock figures
 can be judged on global routes before detailed routing.
+
+The base rebuilt with the new tree, to global route
+---------------------------------------------------
+
+The clock tree of ``8224eed`` (scan chains ending below no gate, the
+balance procedures shared), ``make cts THREADS=8``, 32 min: 16 of 16
+chains end on a flip-flop below no gate, 525 leaf buffers moved, 2,563
+clock buffers, 5,088 hold buffers, -24.4 ps of setup at SS (TNS -79.2 ps)
+and +13.8 ps of hold at FF on placement estimates
+(``reports/cts_summary.txt``).
+
+Its global route at ``2f4c10b`` (``make groute THREADS=8``, 1 h 48 min,
+pin access 18 min 30 s, global routing 10 min 36 s, no overflow, 1,755,655
+um). The first start at ``d6d0272`` stopped at its first repair on
+``EST-0104`` after the balance, which ``2f4c10b`` fixed. The balance
+(``reports/route_clock_before.txt``, ``route_clock_after.txt``)::
+
+                                      before          after 4 rounds
+    free-running registers' mean      496.2 ps        496.3 ps
+    branches, offset from it          -18.4 to        -10.2 to
+                                      +119.9 ps       +32.0 ps
+    rounds 1 to 3                     37, 11 and 1 taken from higher nets;
+                                      11, 6 and 1 delayed; 17 idle buffers
+                                      removed in round 1
+
+Timing on the global routes before repair (``reports/route_before_repair.txt``)
+against the earlier base's (``runs/route_leaf_loads.rst``), ps::
+
+                      earlier base       this run
+    setup at SS       -209.4 / -17,111   -255.8 / -26,478   (worst / total)
+    hold at SS        -44.0              -1.4
+    hold at FF        -64.1 / -10,340    -20.2 / -837
+    shift hold at FF  -16.5              -11.6
+
+The repairs: 471 buffers on 281 nets for slew; setup repair inserted 198
+buffers, resized 192 cells, cloned 7 and removed 16, and stopped at
+-47.7 ps on ``input_unit.header.stage3_at_end`` as before; hold repair
+found 1,006 endpoints and inserted 889 buffers (1,129 on the earlier
+base); the last slew round inserted 13. After them
+(``reports/route_global_timing.txt``)::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow         -50.5       16.2       -238.3          0.0
+    func_fast         225.5      -21.3          0.0       -133.2
+    shift_slow        154.3       30.7          0.0          0.0
+    shift_fast        514.6        3.6          0.0          0.0
+
+The worst setup paths are the earlier base's (input unit header, 26 and 27
+levels, -50.5 to -34.7 ps), then two channel return registers at -12.2
+and -11.7 ps (``reports/groute_timing.txt``). Hold at FF was left at
+-21.3 ps: probe sessions at FF on the same routes put the worst six
+endpoints at bank 8's and bank 4's read slot registers (bank 8 slot 1 from
+bank 1's write entry 3, -21.3 ps; bank 8 slots 0 and 1 from
+``inflight_engine``, -19.2 and -18.3 ps; bank 4's slot tags, -12.0 and
+-11.6 ps).
+
+The tree at the stage's end, ``clock_report.tcl`` at SS on its global routes
+(``CHECK_SPEF=global``, run by hand to a scratch file)::
+
+                                 earlier base     this run
+    aclk spread                  150.2 ps         128.6 ps
+    aclk mean arrival            516.1 ps         501.3 ps
+    latest sink                  bank 8 slot 1,   bank 4 slot 0,
+                                 626.0 ps         575.5 ps
+    free-running registers       475.8 to 584.7   465.9 to 572.9
+    clock pins over 60 ps at TT  (not run)        15
+
+The branches had moved after the balance: bank 4's read slot 0 stood
+within +20.4 ps of the mean after it (it is not among the ten latest in
+``route_clock_after.txt``) and at +55.5 ps at the end (mean 553.9 ps), bank
+8's read slots at +52 to +54 ps, bank 6's slot 0 at +42 ps. The repairs
+placed about 1,570 buffers, and their legalization moved cells, clock
+buffers among them, whose nets the incremental route then routed again;
+no repair buffer drives a clock net (the drivers of every clock net in
+``cts.odb`` and ``groute.odb`` are the tree's own buffers and gates). Which
+moves made the branches later was not read. The stage now balances again
+after the repairs (``843d6e5``).
+
+Registers at ports, by a probe (not a flow script) that takes every
+register reached from a port other than the clocks, resets and test
+controls through buffers and inverters only, on the same routes: 2 more
+than 50 ps from the mean of all ``aclk`` clock pins (501.0 ps), both scan
+chain ends in engine 0 (``plan.queue_literals[0][5]`` on ``scan_out[0]``,
++71.7 ps; ``decode.offset_hold[5]`` on ``scan_out[1]``, +55.1 ps). The
+chains now end below no gate, as built, but these two ends lie among the
+free-running tree's late registers in engine 0.
