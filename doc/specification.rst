@@ -536,21 +536,36 @@ insertion delay of every gate's branch, on the final database with its
 parasitics (``scripts/clock_report.tcl``). The figures by branch are in
 ``runs/cts_structure.rst``.
 
-On the routed base the spread is 169.5 ps at SS and 405 clock pins exceed
-60 ps at TT (``runs/route_balanced.rst``). Both come from the leaf nets
-below the bank ports' gates. The global router gives the clock layers (M4
-to M7) only to clock nets that clock no register directly, so leaf nets are
-routed from M2 up, 72% of their wire on M2 and M3 at 36 to 46 ohm/um. That
-costs little where a leaf buffer stands by its sinks, as in the
-free-running tree (a median 0.8 um from their centre), but the bank ports'
-gated sub-trees put their leaf buffers near the gate, a median 7.6 um and up
-to 49 um away, so the leaf nets carry the distance on the lower layers, up
-to 140 um of wire for sinks spread over 44 um (``runs/clock_leaf_wires.rst``).
-Cutting those nets with new buffers on the routed layout made the tree
-worse (``runs/eco_stage.rst``). The tree stage therefore moves the leaf
-buffers to their sinks as described above; on estimated wires the rebuilt
-tree has a spread of 96.0 ps at SS and one clock pin over 60 ps at TT
-(``runs/route_leaf_moves.rst``), and it has not been routed.
+On the first routed base the spread was 169.5 ps at SS and 405 clock pins
+exceeded 60 ps at TT (``runs/route_balanced.rst``), mostly on the leaf nets
+below the bank ports' gates, whose buffers stood near the gate and whose
+wire ran on M2 and M3 (``runs/clock_leaf_wires.rst``); the leaf moves above
+answer that. On the rebuilt base the spread was still 153.4 ps
+(``runs/route_leaf_loads.rst``), set by bank 8's read slot registers, which
+the tree stage had balanced on placement estimates. Those estimate each
+clock net as a Steiner tree on M5, but the nets above the leaves were
+routed up to 2.5 times as long, so the routed bank 8 read registers came
+54 ps after a channel return register that the estimate had 41 ps after
+them (``runs/route_clock.rst``). The global routes make the same detours:
+on them the tree's spread was 150.2 ps against 153.4 ps extracted, every
+arrival about 40 ps later. The global route stage therefore balances the
+branches again on its own routes, before any repair, with the same rules
+(``flow/route_clock.tcl``): four rounds, each an incremental global route,
+and the delay buffers that a moved branch leaves idle are removed. On the
+base built from this tree it took the branches from -18.4 to +119.9 ps of
+the free-running registers' mean to -10.2 to +32.0 ps. The repairs that
+follow moved some of them late again (bank 4's and bank 8's read slots to
++52 to +55 ps; 128.6 ps of spread at the stage's end, against 150.2 ps on
+the earlier base's routes), so the stage balances twice more after the
+repairs and then repairs hold and slew once more. ``make clock-report
+CLOCK_SPEF=global`` times the tree on the global routes.
+
+The free-running registers themselves spread from 468.6 ps (1%) to
+568.9 ps (99%) on those routes. On the earlier base the late tail, 50 to
+75 ps after the mean, hung below two nets of the H-tree's last level that
+drive 16 and 21 cluster buffers over 142 um of routed wire each;
+balancing each leaf buffer as a branch of its own made the spread worse
+(``runs/route_clock.rst``).
 
 The netlist is LVT. After routing, the Vt moves change no wire, since a
 cell's SLVT and RVT twins have its outline and pins. Rounds timed one
