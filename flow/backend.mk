@@ -11,6 +11,12 @@ export CTS_BRANCH_FANOUT ?= 8
 # after the tree is built (flow/cts_leaves.tcl); the free-running tree's
 # stood a median 0.8 um from theirs (runs/clock_leaf_wires.rst).
 export CTS_LEAF_DISTANCE ?= 5
+# A tree net of buffers only, with at least CTS_SPLIT_LOADS loads over a span
+# of at least CTS_SPLIT_SPAN um, is cut in two (flow/cts_split.tcl): 18 nets
+# on the base, whose aclk spread on global routes at the global route's end
+# went from 128.6 to 106.0 ps at SS (runs/route_clock.rst).
+export CTS_SPLIT_LOADS ?= 10
+export CTS_SPLIT_SPAN  ?= 50
 export SETUP_MARGIN    ?= 10
 export HOLD_MARGIN     ?= 15
 export HOLD_CELLS      := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
@@ -80,7 +86,7 @@ export VT_SETUP_GUARD  ?= 50
 export VT_SLEW_GUARD   ?= 250
 export VIEW_CORNERS    := SS TT FF
 
-cts_SETTINGS := CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_STEP CTS_BRANCH_FANOUT CTS_LEAF_DISTANCE SETUP_MARGIN HOLD_MARGIN HOLD_CELLS TNS_END_PERCENT
+cts_SETTINGS := CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_STEP CTS_BRANCH_FANOUT CTS_LEAF_DISTANCE CTS_SPLIT_LOADS CTS_SPLIT_SPAN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS TNS_END_PERCENT
 groute_SETTINGS := CTS_BUFFER CTS_DELAY_STEP CTS_BRANCH_FANOUT ROUTE_CLOCK_ROUNDS ROUTE_CLOCK_ROUNDS_AFTER ROUTE_LAYER_ADJUSTMENT ROUTE_REPAIR ROUTE_SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS TNS_END_PERCENT
 route_SETTINGS := ROUTE_THREADS
 final_SETTINGS := FILL_CELLS
@@ -114,7 +120,7 @@ handoff-image: $(B)/reports/$(HANDOFF)_layout.png
 
 # BACK END SIGNATURES
 $(B)/cts.sig: $(B)/place.sig FORCE
-	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/cts.tcl flow/clock_nets.tcl flow/cts_leaves.tcl flow/cts_balance.tcl flow/scan_reorder.tcl $(SDC))
+	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/cts.tcl flow/clock_nets.tcl flow/cts_leaves.tcl flow/cts_split.tcl flow/cts_balance.tcl flow/scan_reorder.tcl $(SDC))
 
 $(B)/groute.sig: $(B)/cts.sig FORCE
 	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/groute.tcl flow/route_clock.tcl flow/clock_nets.tcl flow/cts_balance.tcl $(SDC))

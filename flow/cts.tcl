@@ -90,6 +90,8 @@ proc nearest_leaf {leaves iterm} {
 }
 
 source flow/cts_leaves.tcl
+set buffer_master [[ord::get_db] findMaster $buffer]
+source flow/cts_split.tcl
 
 # MACROS ON THE CLOCK TREE
 # Each macro gets a clock buffer of its own beside its clock pin, driven from
@@ -100,7 +102,6 @@ source flow/cts_leaves.tcl
 set leaves_of {}
 set buffer_of_macro {}
 set hookups {}
-set buffer_master [[ord::get_db] findMaster $buffer]
 foreach entry $macro_clock_pins {
     lassign $entry iterm root
     set macro [[$iterm getInst] getName]
