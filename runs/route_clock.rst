@@ -245,3 +245,61 @@ chain ends in engine 0 (``plan.queue_literals[0][5]`` on ``scan_out[0]``,
 +71.7 ps; ``decode.offset_hold[5]`` on ``scan_out[1]``, +55.1 ps). The
 chains now end below no gate, as built, but these two ends lie among the
 free-running tree's late registers in engine 0.
+
+Wide tree nets cut in two (``flow/cts_split.tcl``)
+--------------------------------------------------
+
+The late tail of the free-running registers was read on the earlier
+base's global routes with a probe session (every free-running register's
+arrival at SS, averaged by leaf buffer, with the chain of buffers above):
+650 registers 50 to 75 ps after the 508.6 ps mean, all below
+``clkbuf_6_20__f_aclk_regs`` and ``clkbuf_6_21__f_aclk_regs``, both driven
+from ``clkbuf_5_10_0_aclk_regs``. Their nets drive 16 and 21 cluster
+buffers over 142.1 and 143.0 um of routed wire (``scripts/clock_wires.tcl``
+on ``final.odb``), the parent net 4 loads over 122.5 um. On the rebuilt
+tree's placement the widest such nets drive 11 to 23 cluster buffers over
+50 to 96 um.
+
+The tree stage now cuts every tree net of buffers only with at least
+``CTS_SPLIT_LOADS`` (10) loads over a span of at least ``CTS_SPLIT_SPAN``
+(50 um) in two across its longer side: the half nearer the buffer keeps
+it, the other half gets a copy of it at its centre, fed from the same net.
+It was tried on the base in a build of its own (a git worktree with its
+own build folder, the tree stage at the same inputs), then taken into main
+with the same files, so its tree stage result stands for main's.
+
+``make groute THREADS=6`` there (tree 33 min, global route 2 h 15 min,
+beside the base's own global route): 18 nets cut
+(``reports/cts_split.txt``), 12 of the last H-tree level and 6 below the
+engines' command FIFO gates. Against the base without the cut (both with
+the single balance of ``2f4c10b``):
+
+==========================================  ==============  ==============
+Figure                                      without         with the cut
+==========================================  ==============  ==============
+Tree stage: clock / hold buffers            2,563 / 5,088   2,559 / 5,210
+Tree stage: setup SS / hold FF (estimates)  -24.4 / +13.8   -26.0 / +13.8
+Free-running mean on global routes          496.2 ps        538.2 ps
+Branches before the balance                 -18.4..+119.9   -27.7..+68.9
+Branches after it (4 rounds)                -10.2..+32.0    -11.3..+27.5
+Before repair: setup SS / hold FF           -255.8 / -20.2  -264.3 / -28.5
+Hold buffers on global routes               889             1,343
+After repair: setup SS (TNS)                -50.5 (-238.3)  -52.0 (-260.9)
+After repair: hold FF                       -21.3           +6.4
+Stage's end, global routes: aclk spread SS  128.6 ps        106.0 ps
+Same at TT                                  127.0 ps        97.9 ps
+Free-running registers' spread at SS        107.0 ps        95.6 ps
+Clock pins over 60 ps at TT                 15              12
+Registers at ports over 50 ps from the      2 (worst 71.7)  0 (worst 27.8)
+mean (probe)
+==========================================  ==============  ==============
+
+The whole tree came out about 40 ps later on global routes (the
+free-running mean 538.2 against 496.2 ps); why was not read. The latest
+sink at the end is a free-running register in engine 0's input staging
+(``input_unit.engine[0].staging.out_data[53]``, 608.7 ps at SS against a
+541.6 ps mean), so the free-running tail is smaller but not gone. Setup
+is unchanged in kind (the input unit's header paths); hold repair needed
+454 more buffers and met hold at every scene. The cut is in main
+(``ad0f4d4``), and the base's global route was started again from this
+tree with the balance after the repairs (``843d6e5``).
