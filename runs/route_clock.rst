@@ -252,7 +252,8 @@ Wide tree nets cut in two (``flow/cts_split.tcl``)
 The late tail of the free-running registers was read on the earlier
 base's global routes with a probe session (every free-running register's
 arrival at SS, averaged by leaf buffer, with the chain of buffers above):
-650 registers 50 to 75 ps after the 508.6 ps mean, all below
+the 592 registers of the leaf buffers whose registers average 50 to 76 ps
+after the 508.6 ps mean all hang below
 ``clkbuf_6_20__f_aclk_regs`` and ``clkbuf_6_21__f_aclk_regs``, both driven
 from ``clkbuf_5_10_0_aclk_regs``. Their nets drive 16 and 21 cluster
 buffers over 142.1 and 143.0 um of routed wire (``scripts/clock_wires.tcl``
@@ -270,7 +271,7 @@ with the same files, so its tree stage result stands for main's.
 
 ``make groute THREADS=6`` there (tree 33 min, global route 2 h 15 min,
 beside the base's own global route): 18 nets cut
-(``reports/cts_split.txt``), 12 of the last H-tree level and 6 below the
+(``reports/cts_split.txt``), 9 of the last H-tree level and 9 below the
 engines' command FIFO gates. Against the base without the cut (both with
 the single balance of ``2f4c10b``):
 
