@@ -562,10 +562,18 @@ CLOCK_SPEF=global`` times the tree on the global routes.
 
 The free-running registers themselves spread from 468.6 ps (1%) to
 568.9 ps (99%) on those routes. On the earlier base the late tail, 50 to
-75 ps after the mean, hung below two nets of the H-tree's last level that
+76 ps after the mean, hung below two nets of the H-tree's last level that
 drive 16 and 21 cluster buffers over 142 um of routed wire each;
-balancing each leaf buffer as a branch of its own made the spread worse
-(``runs/route_clock.rst``).
+balancing each leaf buffer as a branch of its own made the spread worse.
+The tree stage therefore cuts every tree net of buffers only with 10 or
+more loads over 50 um or more in two across its longer side, with a copy
+of its buffer at the far half's centre fed from the same net
+(``flow/cts_split.tcl``; 18 nets on the base). Tried on the base to global
+route, the cut took the spread on global routes at the stage's end from
+128.6 to 106.0 ps at SS, left no register at a port more than 50 ps from
+the mean (worst 27.8 ps) and let hold repair meet hold at FF, while the
+whole tree came out about 40 ps later (``runs/route_clock.rst``). None of
+this is routed yet.
 
 The netlist is LVT. After routing, the Vt moves change no wire, since a
 cell's SLVT and RVT twins have its outline and pins. Rounds timed one
