@@ -87,4 +87,19 @@ and ``1a7fee1``), alone on the machine, 31 min. From ``logs/cts.log`` and
   the same worst figures as the tree before the change.
 
 Its global route (``make delta-groute THREADS=8``) was started next and
-had not ended when this record was written.
+ended with the machine's stop, with no database. Started again at
+``4ebc75a`` (before the balance on global routes), it reached the timing
+before repair (``reports/route_before_repair.txt``)::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow        -221.4     -118.0     -25737.3      -5665.0
+    func_fast         210.9     -113.5          0.0     -16526.8
+    shift_slow        214.6        4.1          0.0          0.0
+    shift_fast        551.2      -35.6          0.0      -1821.7
+
+and was stopped there, since the global route stage was being changed to
+balance the clock branches on its routes (``runs/route_clock.rst``); hold
+at 118 ps before repair on the global routes is the late-branch picture of
+the base. The delta's tree and global route were then started again with
+the wide tree nets cut and the balance on global routes
+(``make delta-groute THREADS=6`` at ``ad0f4d4``).
