@@ -88,7 +88,7 @@ and ``1a7fee1``), alone on the machine, 31 min. From ``logs/cts.log`` and
 
 Its global route (``make delta-groute THREADS=8``) was started next and
 ended with the machine's stop, with no database. Started again at
-``4ebc75a`` (before the balance on global routes), it reached the timing
+``ddb4771`` (before the balance on global routes), it reached the timing
 before repair (``reports/route_before_repair.txt``)::
 
     scene             setup       hold    setup_tns     hold_tns
@@ -100,6 +100,8 @@ before repair (``reports/route_before_repair.txt``)::
 and was stopped there, since the global route stage was being changed to
 balance the clock branches on its routes (``runs/route_clock.rst``); hold
 at 118 ps before repair on the global routes is the late-branch picture of
-the base. The delta's tree and global route were then started again with
-the wide tree nets cut and the balance on global routes
-(``make delta-groute THREADS=6`` at ``ad0f4d4``).
+the base. A start at ``d6d0272`` was stopped in its global routing when
+the base's run at those scripts stopped on ``EST-0104``. The delta's tree
+and global route were then started again with the wide tree nets cut and
+the balance on global routes (``make delta-groute THREADS=6`` at
+``ad0f4d4``).
