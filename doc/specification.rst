@@ -238,8 +238,9 @@ Signal              Width   Meaning
 Bank port
 ~~~~~~~~~
 
-Each bank has 13 requesters: six engine writes, six engine copy reads and the
-drain. A request register is loaded beside the bank in the cycle after the
+Each bank has one write and one copy-read requester per engine and the
+drain: 9 requesters with the four engines built (13 with the six that the
+ports are sized for). A request register is loaded beside the bank in the cycle after the
 requester sends. In each cycle the arbiter picks one pending request
 from the registers alone. Writes and reads (engine copy reads and the drain)
 each have their own round-robin pointer, and the two groups take turns while
