@@ -239,8 +239,8 @@ Bank port
 ~~~~~~~~~
 
 Each bank has one write and one copy-read requester per engine and the
-drain: 9 requesters with the four engines built (13 with the six that the
-ports are sized for). A request register is loaded beside the bank in the cycle after the
+drain, 2 x ``ENGINES`` + 1 in all: 9 with the four engines built, 13 with
+six. A request register is loaded beside the bank in the cycle after the
 requester sends. In each cycle the arbiter picks one pending request
 from the registers alone. Writes and reads (engine copy reads and the drain)
 each have their own round-robin pointer, and the two groups take turns while
