@@ -105,3 +105,14 @@ the base's run at those scripts stopped on ``EST-0104``. The delta's tree
 and global route were then started again with the wide tree nets cut and
 the balance on global routes (``make delta-groute THREADS=6`` at
 ``ad0f4d4``).
+
+Clock tree with the wide tree nets cut
+--------------------------------------
+
+``make delta-groute THREADS=6`` at ``ad0f4d4`` rebuilt the delta's tree
+first (36 min, beside the base's global route): 16 of 16 chains end below
+no gate, 468 leaf buffers moved, 18 wide nets cut, 2,639 clock buffers,
+5,167 hold buffers, -10.1 ps of setup at SS
+(TNS -22.5 ps) and +14.6 ps of hold at FF on placement estimates
+(``reports/cts_summary.txt``, ``reports/cts_split.txt``).
+Its global route was still running when this record was written.
