@@ -304,3 +304,18 @@ is unchanged in kind (the input unit's header paths); hold repair needed
 454 more buffers and met hold at every scene. The cut is in main
 (``ad0f4d4``), and the base's global route was started again from this
 tree with the balance after the repairs (``843d6e5``).
+
+The base's global route with the cut and the second balance
+-----------------------------------------------------------
+
+``make groute THREADS=8`` at ``ad0f4d4`` on the cut tree (the tree
+stage's result of the trial above, taken over with its signature, since
+main's tree files are the trial's), beside the delta's tree and global
+route. The first balance repeated the trial's rounds exactly (29 and 5
+taken from higher nets, 11, 12 and 3 delayed; 538.2 ps mean). After the
+repairs (516 slew buffers, 1,343 hold buffers, setup repair stopped as
+before) the branches stood -10.4 to +28.2 ps from the 537.2 ps mean
+(``reports/route_clock_repaired_before.txt``): with the cut, the repairs
+did not take the branches late again as they had on the uncut tree. The
+second balance then moved one branch in two rounds and left the range as
+it was (``route_clock_repaired_after.txt``).
