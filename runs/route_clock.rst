@@ -319,3 +319,16 @@ before) the branches stood -10.4 to +28.2 ps from the 537.2 ps mean
 did not take the branches late again as they had on the uncut tree. The
 second balance then moved one branch in two rounds and left the range as
 it was (``route_clock_repaired_after.txt``).
+The last hold repair inserted 53 buffers. The stage ended after 2 h 20 min
+(``reports/route_global_timing.txt``)::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow         -52.0       30.7       -294.1          0.0
+    func_fast         215.6       15.0          0.0          0.0
+    shift_slow        152.1       30.7          0.0          0.0
+    shift_fast        514.8       15.0          0.0          0.0
+
+Hold meets its 15 ps margin at FF in both modes; setup at SS is the input
+unit's header paths as before (-52.0 to -36.9 ps). This ``groute.odb`` is
+the base's next detailed route; the clock report on its global routes was
+not run before the machine's stop.

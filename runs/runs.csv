@@ -79,3 +79,4 @@ route_clock_leaves_trial,4,313.2 x 195.48,clock balance on global routes (trial)
 base_groute_clock_balance,4,313.2 x 195.48,global route,-50.5,-238.3,-21.3,0,,38340,,"base at 2f4c10b on the tree of 8224eed: branch balance on global routes (4 rounds) from -18.4..+119.9 to -10.2..+32.0 ps of the free-running mean; before repair -255.8 ps setup SS and -20.2 ps hold FF (TNS -837); 889 hold buffers; after repair hold FF -21.3 ps at bank 8 and 4 read slots; clock report on global routes: aclk spread 128.6 ps (150.2 on the earlier base), 15 clock pins over 60 ps at TT; 1 h 48 min"
 exp_groute_split,4,313.2 x 195.48,global route,-52.0,-260.9,6.4,0,,38418,,"base in a build of its own with the wide tree nets cut (tree stage as ad0f4d4, global route as 2f4c10b): 18 nets cut; 1343 hold buffers on global routes; clock report on global routes at the end: aclk spread 106.0 ps SS (128.6 without the cut), 97.9 ps TT, 12 clock pins over 60 ps at TT; registers at ports (probe) none over 50 ps from the mean, worst 27.8; tree 33 min, global route 2 h 15 min"
 delta_cts_split,4,313.2 x 195.48,clock tree,-10.1,-22.5,14.6,,,39371,200999,delta at ad0f4d4: 16 scan chains end below no gate; 468 leaf buffers moved; 18 wide tree nets cut; 2639 clock buffers and 5167 hold buffers; 36 min
+base_groute_split,4,313.2 x 195.48,global route,-52.0,-294.1,15.0,0,,38423,,"base at ad0f4d4 (cut tree of the exp_groute_split trial): balance before repair as in the trial; after the repairs branches -10.4..+28.2 ps of the 537.2 ps mean; second balance moved 1 branch; 1343 + 53 hold buffers; hold +15.0 ps at FF in both modes; 2 h 20 min beside the delta's tree and global route"
