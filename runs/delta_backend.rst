@@ -115,4 +115,5 @@ no gate, 468 leaf buffers moved, 18 wide nets cut, 2,639 clock buffers,
 5,167 hold buffers, -10.1 ps of setup at SS
 (TNS -22.5 ps) and +14.6 ps of hold at FF on placement estimates
 (``reports/cts_summary.txt``, ``reports/cts_split.txt``).
-Its global route was still running when this record was written.
+Its global route had finished its first clock balance and setup repair and
+was in hold repair when the machine stopped, which ends it with no database.

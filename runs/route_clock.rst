@@ -332,3 +332,16 @@ Hold meets its 15 ps margin at FF in both modes; setup at SS is the input
 unit's header paths as before (-52.0 to -36.9 ps). This ``groute.odb`` is
 the base's next detailed route; the clock report on its global routes was
 not run before the machine's stop.
+
+.. image:: route_clock_groute_density.png
+   :width: 450
+
+The placement density of that ``groute.odb`` (``make
+build/lacewing/reports/groute_layout.png``, ``flow/image.tcl``): the bank
+columns flush with the north edge and the engines' FIFOs in the corners,
+as on the earlier base; it was looked at, not measured.
+
+At the machine's stop the delta's global route at ``ad0f4d4`` had finished
+its first balance (free-running mean 563.4 ps) and its setup repair, and
+was in hold repair; the stop ends it with no database, and its tree
+(``cts.odb``) is kept.
