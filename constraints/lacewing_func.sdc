@@ -5,10 +5,10 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST CONTROLS
-# Functional mode: scan shift is off, and the resets and clock gates are not
-# forced for test.
+# Functional mode: scan_en low keeps every flip-flop on its data input and
+# leaves each clock gate to its own enable.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode: the reset synchronizers are not bypassed.
+# Functional mode: scan_mode low lets the reset synchronizers follow the resets.
 set_case_analysis 0 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] lacewing_common.sdc]

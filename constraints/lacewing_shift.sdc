@@ -5,9 +5,10 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST CONTROLS
-# Shift mode: every scan flip-flop takes its scan input.
+# Shift mode: scan_en selects every flip-flop's scan input and opens every
+# clock gate.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: the reset synchronizers and clock gates are forced for test.
+# Shift mode: scan_mode holds the reset synchronizers inactive.
 set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] lacewing_common.sdc]

@@ -273,13 +273,26 @@ module lzd_regfile #(
         end
     end
 
+    // JOB COMPLETION
+    // The placement unit reports the last B, but a read whose bytes were all
+    // used can still owe its second beat. The job completes only once the
+    // input unit is idle too, because the clear empties its read record.
+    reg placed_q;
+
+    always @(posedge clk) begin
+        if (rst | clear_q)
+            placed_q <= 1'b0;
+        else if ((job_state == JOB_RUN) & job_done_q)
+            placed_q <= 1'b1;
+    end
+
     // JOB CONTROL
     // The first cause seen ends the job. Causes arriving together are taken
     // in the order of their codes, a header fault ahead of an engine fault.
     wire any_engine_error = |eng_error_q;
     wire fault = r_error_q | b_error_q | header_error_q | any_engine_error | short_source_q;
     wire run_fault = (job_state == JOB_RUN) & fault;
-    wire run_done = (job_state == JOB_RUN) & ~fault & job_done_q;
+    wire run_done = (job_state == JOB_RUN) & ~fault & (job_done_q | placed_q) & in_idle_q;
     wire empty_done = pop & pop_empty;
     wire stop_end = stopping & (settle == 2'd0) & in_idle_q & pl_idle_q;
 
