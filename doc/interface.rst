@@ -95,16 +95,21 @@ Port                  Width  Direction  Notes
 Registers
 ---------
 
-All registers are 32 bits wide. A write to a read-only register, or any
-access to an address not in the table, completes with ``pslverr`` and no
-effect.
+All registers are 32 bits wide, and every register other than ``ID`` and
+``CONFIG`` resets to 0. A write to a read-only register, or any access to an
+address not in the table, completes with ``pslverr`` and no effect.
 
 =======  ==============  ======  =============================================
 Offset   Name            Access  Contents
 =======  ==============  ======  =============================================
 0x000    ``ID``          RO      0x4C5A4401 (base), 0x4C5A4402 (delta)
 0x004    ``CONFIG``      RO      3:0 engine count
-0x008    ``STATUS``      RO      0 busy, 1 stopping, 6:4 queued descriptors
+0x008    ``STATUS``      RO      0 busy, 1 stopping, 6:4 descriptors waiting
+                                 to start (the running job is not counted).
+                                 Busy is set from a job's start until the
+                                 clear that ends it, stop sequence included.
+                                 Stopping falls when the stop sequence ends,
+                                 and busy falls with the clear that follows.
 0x00C    ``ERROR``       RW      3:0 cause of the last stop, 10:8 engine;
                                  any write clears it
 0x010    ``DONE_COUNT``  RO      jobs completed without error, wraps
@@ -117,13 +122,18 @@ Offset   Name            Access  Contents
 0x030    ``DST_HI``      RW      7:0 destination address 39:32
 0x034    ``PUSH``        WO      write: queue the descriptor held in 0x020 to
                                  0x030, with the written value as its flags;
-                                 with four descriptors queued it completes
-                                 with ``pslverr`` and no effect
+                                 with four descriptors waiting to start (the
+                                 running job is not counted) it completes
+                                 with ``pslverr`` and no effect. Reads 0.
 =======  ==============  ======  =============================================
+
+Bits outside a field read 0 and ignore writes. ``SRC_LO`` reads back all 32
+bits, and the job ignores bits 2:0.
 
 Error causes: 1 read response error, 2 write response error, 3 malformed
 chunk or header, 4 source ends inside a chunk. The engine field holds the
-engine that found a malformed chunk, and 7 for a header fault.
+engine that found a malformed chunk, 7 for a header fault, and 0 for causes
+1, 2 and 4.
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered on ``aclk``. The
 job-done bit is set at each job completed without error, the stopped bit at
