@@ -58,6 +58,8 @@ Clock       ``func``   ``shift``   Notes
 ``pclk``    100 MHz    100 MHz     APB slave, asynchronous to ``aclk``
 ==========  =========  ==========  ================================================
 
+``pclk`` may stop between APB accesses.
+
 Both modes carry 30 ps of setup and 8 ps of hold uncertainty on every
 clock. The paths between the clocks (the APB handshake, its held data and
 the ``aclk`` reset that the APB slave watches) are bounded to 1000 ps in
@@ -134,10 +136,11 @@ Reset          Domain       Notes
 
 - Both are asserted asynchronously and released through a three-flop
   synchronizer in their own domain. They may be released in either order.
-- Each must be held low for at least 40 ns, four ``pclk`` periods. Both
-  clocks must run during that time, because the ``aclk`` logic needs two
-  ``aclk`` edges with its reset asserted, and the ``pclk`` side needs up to
-  four ``pclk`` edges to see ``aresetn`` and end an access in progress
+- Each must be held low for at least four ``pclk`` periods (40 ns at
+  100 MHz). Both clocks must run during that time, because the ``aclk``
+  logic needs two ``aclk`` edges with its reset asserted, and the ``pclk``
+  side needs up to four ``pclk`` edges to see ``aresetn`` and end an access
+  in progress
   (*Lacewing-LZD interface*, section "Resets").
 - ``aresetn`` abandons any AXI transaction in flight, so the fabric must
   reset its side of both ports with it. APB accesses during ``aresetn``

@@ -149,8 +149,9 @@ Each reset is asserted asynchronously and released through a three-flop
 synchronizer in its own domain, so the logic behind it leaves reset on the
 third rising clock edge after the release. No port accepts a transfer while
 the logic behind it is in reset: ``rd_axi_arvalid``, ``rd_axi_rready``,
-``wr_axi_awvalid``, ``wr_axi_wvalid`` and ``wr_axi_bready`` are low, and
-``apb_pready`` is low during ``presetn``.
+``wr_axi_awvalid``, ``wr_axi_wvalid``, ``wr_axi_bready`` and ``irq`` are
+low, and ``apb_pready`` is low during ``presetn``. They fall at the first
+rising edge of their clock after the reset is asserted.
 
 =====================  ======================================================
 Reset                  Effect
@@ -160,7 +161,12 @@ Reset                  Effect
                        AXI transactions are abandoned, and the fabric side of
                        both ports must be reset with it. While it is asserted,
                        and until the ``aclk`` side has left reset, every APB
-                       access completes with ``pslverr`` and no effect.
+                       access completes with ``pslverr`` and no effect. An
+                       access that ends within four ``pclk`` edges of the
+                       assertion may complete normally, its effect then
+                       cleared by the reset. One that starts within three
+                       ``pclk`` edges after the ``aclk`` side has left reset
+                       may still complete with ``pslverr`` and no effect.
 ``presetn`` alone      The APB slave and the ``pclk`` half of the crossing
                        return to reset. An access in progress is abandoned
                        without ``pready``. Jobs in the ``aclk`` domain carry
@@ -174,7 +180,8 @@ both                   Everything returns to reset. They may be released in
 Minimum length
 ~~~~~~~~~~~~~~
 
-Each reset must be held low for at least 40 ns, four ``pclk`` periods.
+Each reset must be held low for at least four ``pclk`` periods (40 ns at
+100 MHz).
 
 - The ``aclk`` logic needs two ``aclk`` edges with its reset asserted, one
   for the reset registers beside the window and the engines and one for the
