@@ -201,26 +201,31 @@ completes with ``pslverr``.
 Where requests meet
 -------------------
 
-=========================================  ====================================
-Requests                                   Outcome
-=========================================  ====================================
-13 requesters on one bank                  Round robin over the requesters
-                                           that hold a request; each waits at
-                                           most 12 grants. Order between
-                                           requesters is free.
-An engine's write and copy read of one     The read is sent only after the
-word                                       write has been granted, so it
-                                           returns the written data.
-Drain read against a new chunk's write of  The write waits until the drain
-the same slot word                         has retired the old word.
-Two jobs                                   Jobs never overlap. The next job's
-                                           first AR follows the last B of the
-                                           previous job.
-Two chunks of one job on the write port    Bytes are written in stream order,
-                                           each byte once.
-PUSH while four descriptors are queued     ``pslverr``, the descriptor is
-                                           dropped.
-APB access during ``aresetn``              ``pslverr``, no effect.
-Software write of ``IRQ_STATUS`` in the    The set wins, so no event is lost.
-cycle a status bit is set
-=========================================  ====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - 9 requesters on one bank (2 x ``ENGINES`` + 1)
+     - Writes and reads each go round robin and take turns while both wait,
+       and a read competes only while a read-data register is free. Order
+       between requesters is free.
+   * - An engine's write and copy read of one word
+     - The read is sent only after the write has been granted, so it
+       returns the written data.
+   * - Drain read against a new chunk's write of the same slot word
+     - The write waits until the drain has retired the old word.
+   * - Two jobs
+     - Jobs never overlap. The next job's first AR follows the last B of the
+       previous job.
+   * - Two chunks of one job on the write port
+     - Bytes are written in stream order, each byte once.
+   * - PUSH while four descriptors wait to start
+     - ``pslverr``, the descriptor is dropped.
+   * - APB access during ``aresetn``
+     - ``pslverr``, no effect.
+   * - Software write of ``IRQ_STATUS`` in the cycle a status bit is set
+     - The set wins, so no event is lost.
+   * - ``ERROR`` write in the cycle a stop records its cause
+     - The new cause wins.

@@ -381,7 +381,8 @@ status set. Then: no further AR or AW is issued, every R beat still owed is
 accepted and discarded, every W beat still owed is sent with zero strobes,
 and every B is collected. The job control then pulses ``clear`` and only then
 starts the next descriptor. ``clear`` is also pulsed after every job that
-completes.
+completes. Errors during the stop sequence change neither ``ERROR`` nor
+``IRQ_STATUS``.
 
 Budgets
 -------
