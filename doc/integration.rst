@@ -150,8 +150,9 @@ Fabric ports
 ------------
 
 - The read port issues only two-beat INCR reads of 64-byte aligned blocks
-  with ID 0, up to 64 outstanding. Its ``rready`` can fall for a few cycles
-  while an engine's staging buffer is full. ``rd_axi_rid`` and
+  with ID 0, up to 64 outstanding. Its ``rready`` can fall while an
+  engine's staging buffer is full, for at most the time given in
+  *Lacewing-LZD interface*, section "Response times". ``rd_axi_rid`` and
   ``rd_axi_rlast`` are not read.
 - The write port issues INCR bursts of 1 to 16 beats of 32 bytes with ID 0,
   never across a 4 KiB boundary. ``wr_axi_bid`` is not read.

@@ -83,7 +83,7 @@ Port                  Width  Direction  Notes
 ``apb_paddr``         12     in         bits 1:0 ignored
 ``apb_pwdata``        32     in
 ``apb_prdata``        32     out
-``apb_pready``        1      out        low for the crossing, several cycles
+``apb_pready``        1      out        low until the reply from ``aclk``
 ``apb_pslverr``       1      out
 ``irq``               1      out        level, from an ``aclk`` register
 ``scan_en``           1      in         0 in functional mode
@@ -141,6 +141,40 @@ each stop. The descriptor flags are kept for software and have no effect.
 
 Jobs run one at a time in queue order. A job starts in the cycle after the
 previous one has completed or its stop sequence has ended.
+
+Response times
+--------------
+
+The block responds within these bounds, counted in ``aclk`` cycles unless
+the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Event
+     - Bound
+   * - First AR of a job with at least 8 source bytes, from the job's start
+       (busy set in ``STATUS``)
+     - 4 cycles
+   * - Job-done bit of ``IRQ_STATUS``, ``DONE_COUNT`` and ``irq``, from the
+       handshake of the job's last B
+     - 12 cycles
+   * - Completion of a zero-length job (``DONE_COUNT`` and ``IRQ_STATUS``
+       set), from the end of its PUSH access, while no other job runs or
+       waits
+     - 16 cycles
+   * - Last new AR or AW, or W beat with a strobe set, from the handshake of
+       an R or B error response
+     - 16 cycles
+   * - An APB access outside ``presetn``, from its setup phase to the
+       ``pclk`` edge at which ``apb_pready`` is seen
+     - 40 ``pclk`` cycles
+   * - ``irq``, from a change of ``IRQ_STATUS`` or ``IRQ_ENABLE``
+     - 2 cycles
+   * - ``rd_axi_rready`` low while ``rd_axi_rvalid`` is high, outside
+       ``aresetn``
+     - 16 cycles
 
 Resets
 ------

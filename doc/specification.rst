@@ -129,9 +129,9 @@ Jobs
 A job has a source address (8-byte aligned, bits 2:0 are ignored), a source
 length in bytes, a destination address (any byte) and flags. The output
 stream is the concatenation of the job's chunk outputs in source order,
-written from the destination address. A source length of zero completes at
-once with no AXI traffic. A source that ends inside a header or inside a
-chunk's padded streams stops the job.
+written from the destination address. A source length of zero completes
+with no AXI traffic. A source that ends inside a header or inside a chunk's
+padded streams stops the job.
 
 Units
 -----
