@@ -279,18 +279,22 @@ Engines and throughput
 The block has four copy engines (``ENGINES`` = 4, ``runs/synth_engines.rst``),
 and the ``CONFIG`` register reads 4.
 
-The bench run ``test=workload`` decodes the 256 KiB asset workload (262,144
-output bytes from 122,424 source bytes) on a fabric model with 24 to 40
+The asset workload is the case ``asset`` that ``tests/gen_cases.py`` builds
+from the seed ``"asset"``. It holds terrain and character vertices, BC1
+blocks, a string table, UI pixels, 16 KiB of random bytes and triangle
+indices, cut to 262,144 bytes. ``model/lzd_encode.py`` encodes it into 64
+chunks of 4096 output bytes, 122,424 source bytes in all, with a hash chain
+searched 32 deep, one step of lazy matching, a minimum match of 4 bytes and
+offsets up to 4095.
+
+The bench run ``test=workload`` decodes it on a fabric model with 24 to 40
 cycles of read latency and no gaps. It wrote and acknowledged 262,144 bytes
 in 15,712 cycles, which is 4.17 bytes a cycle per engine (16.7 for the
 block) against the goal of 4.00 (``signoff run --only lock,design,bench``,
 ``runs/synth_engines.rst``).
 
 With six engines the same workload gave 3.04 bytes a cycle per engine, about
-18.2 for the block, so 50% more engines gained about 9%. The record puts the
-limit on the drain and the write port, which all engines share and which
-run near 17 to 19 bytes a cycle in these runs. No run has measured the drain
-or the write port on its own.
+18.2 for the block, so 50% more engines gained about 9%.
 
 Not signed off
 --------------

@@ -417,8 +417,7 @@ plan allows.
 
 The window keeps its twelve banks and its slots for engines 0 to 3. The macros
 are the twelve banks and eight FIFOs. Each engine then sustains 4.17 bytes a
-cycle on the asset workload, because the drain and the write port, which the
-engines share, run at 17 to 19 bytes a cycle.
+cycle on the asset workload.
 
 The planned size is corrected to the measured four-engine design: about
 165,000 cells at synthesis for the delta revision, buffers and ties aside,
