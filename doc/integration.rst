@@ -120,9 +120,10 @@ Ports                         Clock   ``func``     Inside      ``shift``
   hold or removal check, since assertion is asynchronous and release is
   retimed inside.
 - Each AXI port is registered at the boundary (*Lacewing-LZD
-  specification*, section "Budgets"). The routed base still had 13 input
-  ports (``apb_penable``, ``apb_psel`` and others) wired straight into logic
-  with no port buffer (``signoff/pending``, row ``electrical``).
+  specification*, section "Budgets"). Every data port has a buffer of its
+  own beside its pin, inserted at placement (``flow/place.tcl``), so the
+  port's load and drive are those of one cell. The clock ports are left to
+  the clock tree.
 
 Resets
 ------
@@ -233,10 +234,10 @@ chip assigns to its level.
 Views
 -----
 
-``make gds`` and ``make views`` write the views from the ECO stage's
-``eco.odb``, the layout that sign-off judges, or from the routed
-``final.odb`` with ``HANDOFF=final`` (``flow/config.mk``,
-``flow/views.tcl``). ``make signoff`` builds them along with every stage.
+``make gds`` and ``make views`` write the views from the layout that
+``HANDOFF`` names in ``flow/config.mk``: ``vtclose``, the routed layout after
+the Vt rounds, which is also the layout that sign-off judges
+(``flow/views.tcl``). ``make signoff`` builds them along with every stage.
 
 ===========  ===============  ==================================================
 View         Corners, modes   Notes
