@@ -183,9 +183,9 @@ Each reset is asserted asynchronously and released through a three-flop
 synchronizer in its own domain, so the logic behind it leaves reset on the
 third rising clock edge after the release. No port accepts a transfer while
 the logic behind it is in reset: ``rd_axi_arvalid``, ``rd_axi_rready``,
-``wr_axi_awvalid``, ``wr_axi_wvalid``, ``wr_axi_bready`` and ``irq`` are
-low, and ``apb_pready`` is low during ``presetn``. They fall at the first
-rising edge of their clock after the reset is asserted.
+``wr_axi_awvalid``, ``wr_axi_wvalid`` and ``wr_axi_bready`` are low, and
+``apb_pready`` is low during ``presetn``. They fall, as does ``irq``, at the
+first rising edge of their clock after the reset is asserted.
 
 =====================  ======================================================
 Reset                  Effect
