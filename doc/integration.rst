@@ -58,6 +58,8 @@ Clock       ``func``   ``shift``   Notes
 ``pclk``    100 MHz    100 MHz     APB slave, asynchronous to ``aclk``
 ==========  =========  ==========  ================================================
 
+``pclk`` may stop between APB accesses.
+
 Both modes carry 30 ps of setup and 8 ps of hold uncertainty on every
 clock. The paths between the clocks (the APB handshake, its held data and
 the ``aclk`` reset that the APB slave watches) are bounded to 1000 ps in
@@ -118,9 +120,10 @@ Ports                         Clock   ``func``     Inside      ``shift``
   hold or removal check, since assertion is asynchronous and release is
   retimed inside.
 - Each AXI port is registered at the boundary (*Lacewing-LZD
-  specification*, section "Budgets"). The routed base still had 13 input
-  ports (``apb_penable``, ``apb_psel`` and others) wired straight into logic
-  with no port buffer (``signoff/pending``, row ``electrical``).
+  specification*, section "Budgets"). Every data port has a buffer of its
+  own beside its pin, inserted at placement (``flow/place.tcl``), so the
+  port's load and drive are those of one cell. The clock ports are left to
+  the clock tree.
 
 Resets
 ------
@@ -134,10 +137,11 @@ Reset          Domain       Notes
 
 - Both are asserted asynchronously and released through a three-flop
   synchronizer in their own domain. They may be released in either order.
-- Each must be held low for at least 40 ns, four ``pclk`` periods. Both
-  clocks must run during that time, because the ``aclk`` logic needs two
-  ``aclk`` edges with its reset asserted, and the ``pclk`` side needs up to
-  four ``pclk`` edges to see ``aresetn`` and end an access in progress
+- Each must be held low for at least four ``pclk`` periods (40 ns at
+  100 MHz). Both clocks must run during that time, because the ``aclk``
+  logic needs two ``aclk`` edges with its reset asserted, and the ``pclk``
+  side needs up to four ``pclk`` edges to see ``aresetn`` and end an access
+  in progress
   (*Lacewing-LZD interface*, section "Resets").
 - ``aresetn`` abandons any AXI transaction in flight, so the fabric must
   reset its side of both ports with it. APB accesses during ``aresetn``
@@ -147,8 +151,9 @@ Fabric ports
 ------------
 
 - The read port issues only two-beat INCR reads of 64-byte aligned blocks
-  with ID 0, up to 64 outstanding. Its ``rready`` can fall for a few cycles
-  while an engine's staging buffer is full. ``rd_axi_rid`` and
+  with ID 0, up to 64 outstanding. Its ``rready`` can fall while an
+  engine's staging buffer is full, for at most the time given in
+  *Lacewing-LZD interface*, section "Response times". ``rd_axi_rid`` and
   ``rd_axi_rlast`` are not read.
 - The write port issues INCR bursts of 1 to 16 beats of 32 bytes with ID 0,
   never across a 4 KiB boundary. ``wr_axi_bid`` is not read.
@@ -229,10 +234,10 @@ chip assigns to its level.
 Views
 -----
 
-``make gds`` and ``make views`` write the views from the ECO stage's
-``eco.odb``, the layout that sign-off judges, or from the routed
-``final.odb`` with ``HANDOFF=final`` (``flow/config.mk``,
-``flow/views.tcl``). ``make signoff`` builds them along with every stage.
+``make gds`` and ``make views`` write the views from the layout that
+``HANDOFF`` names in ``flow/config.mk``: ``vtclose``, the routed layout after
+the Vt rounds, which is also the layout that sign-off judges
+(``flow/views.tcl``). ``make signoff`` builds them along with every stage.
 
 ===========  ===============  ==================================================
 View         Corners, modes   Notes
@@ -275,18 +280,22 @@ Engines and throughput
 The block has four copy engines (``ENGINES`` = 4, ``runs/synth_engines.rst``),
 and the ``CONFIG`` register reads 4.
 
-The bench run ``test=workload`` decodes the 256 KiB asset workload (262,144
-output bytes from 122,424 source bytes) on a fabric model with 24 to 40
+The asset workload is the case ``asset`` that ``tests/gen_cases.py`` builds
+from the seed ``"asset"``. It holds terrain and character vertices, BC1
+blocks, a string table, UI pixels, 16 KiB of random bytes and triangle
+indices, cut to 262,144 bytes. ``model/lzd_encode.py`` encodes it into 64
+chunks of 4096 output bytes, 122,424 source bytes in all, with a hash chain
+searched 32 deep, one step of lazy matching, a minimum match of 4 bytes and
+offsets up to 4095.
+
+The bench run ``test=workload`` decodes it on a fabric model with 24 to 40
 cycles of read latency and no gaps. It wrote and acknowledged 262,144 bytes
 in 15,712 cycles, which is 4.17 bytes a cycle per engine (16.7 for the
 block) against the goal of 4.00 (``signoff run --only lock,design,bench``,
 ``runs/synth_engines.rst``).
 
 With six engines the same workload gave 3.04 bytes a cycle per engine, about
-18.2 for the block, so 50% more engines gained about 9%. The record puts the
-limit on the drain and the write port, which all engines share and which
-run near 17 to 19 bytes a cycle in these runs. No run has measured the drain
-or the write port on its own.
+18.2 for the block, so 50% more engines gained about 9%.
 
 Not signed off
 --------------

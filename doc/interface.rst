@@ -83,7 +83,7 @@ Port                  Width  Direction  Notes
 ``apb_paddr``         12     in         bits 1:0 ignored
 ``apb_pwdata``        32     in
 ``apb_prdata``        32     out
-``apb_pready``        1      out        low for the crossing, several cycles
+``apb_pready``        1      out        low until the reply from ``aclk``
 ``apb_pslverr``       1      out
 ``irq``               1      out        level, from an ``aclk`` register
 ``scan_en``           1      in         0 in functional mode
@@ -95,16 +95,21 @@ Port                  Width  Direction  Notes
 Registers
 ---------
 
-All registers are 32 bits wide. A write to a read-only register, or any
-access to an address not in the table, completes with ``pslverr`` and no
-effect.
+All registers are 32 bits wide, and every register other than ``ID`` and
+``CONFIG`` resets to 0. A write to a read-only register, or any access to an
+address not in the table, completes with ``pslverr`` and no effect.
 
 =======  ==============  ======  =============================================
 Offset   Name            Access  Contents
 =======  ==============  ======  =============================================
 0x000    ``ID``          RO      0x4C5A4401 (base), 0x4C5A4402 (delta)
 0x004    ``CONFIG``      RO      3:0 engine count
-0x008    ``STATUS``      RO      0 busy, 1 stopping, 6:4 queued descriptors
+0x008    ``STATUS``      RO      0 busy, 1 stopping, 6:4 descriptors waiting
+                                 to start (the running job is not counted).
+                                 Busy is set from a job's start until the
+                                 clear that ends it, stop sequence included.
+                                 Stopping falls when the stop sequence ends,
+                                 and busy falls with the clear that follows.
 0x00C    ``ERROR``       RW      3:0 cause of the last stop, 10:8 engine;
                                  any write clears it
 0x010    ``DONE_COUNT``  RO      jobs completed without error, wraps
@@ -117,13 +122,18 @@ Offset   Name            Access  Contents
 0x030    ``DST_HI``      RW      7:0 destination address 39:32
 0x034    ``PUSH``        WO      write: queue the descriptor held in 0x020 to
                                  0x030, with the written value as its flags;
-                                 with four descriptors queued it completes
-                                 with ``pslverr`` and no effect
+                                 with four descriptors waiting to start (the
+                                 running job is not counted) it completes
+                                 with ``pslverr`` and no effect. Reads 0.
 =======  ==============  ======  =============================================
+
+Bits outside a field read 0 and ignore writes. ``SRC_LO`` reads back all 32
+bits, and the job ignores bits 2:0.
 
 Error causes: 1 read response error, 2 write response error, 3 malformed
 chunk or header, 4 source ends inside a chunk. The engine field holds the
-engine that found a malformed chunk, and 7 for a header fault.
+engine that found a malformed chunk, 7 for a header fault, and 0 for causes
+1, 2 and 4.
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered on ``aclk``. The
 job-done bit is set at each job completed without error, the stopped bit at
@@ -131,6 +141,40 @@ each stop. The descriptor flags are kept for software and have no effect.
 
 Jobs run one at a time in queue order. A job starts in the cycle after the
 previous one has completed or its stop sequence has ended.
+
+Response times
+--------------
+
+The block responds within these bounds, counted in ``aclk`` cycles unless
+the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Event
+     - Bound
+   * - First AR of a job with at least 8 source bytes, from the job's start
+       (busy set in ``STATUS``)
+     - 4 cycles
+   * - Job-done bit of ``IRQ_STATUS``, ``DONE_COUNT`` and ``irq``, from the
+       handshake of the job's last B
+     - 12 cycles
+   * - Completion of a zero-length job (``DONE_COUNT`` and ``IRQ_STATUS``
+       set), from the end of its PUSH access, while no other job runs or
+       waits
+     - 16 cycles
+   * - Last new AR or AW, or W beat with a strobe set, from the handshake of
+       an R or B error response
+     - 16 cycles
+   * - An APB access outside ``presetn``, from its setup phase to the
+       ``pclk`` edge at which ``apb_pready`` is seen
+     - 40 ``pclk`` cycles
+   * - ``irq``, from a change of ``IRQ_STATUS`` or ``IRQ_ENABLE``
+     - 2 cycles
+   * - ``rd_axi_rready`` low while ``rd_axi_rvalid`` is high, outside
+       ``aresetn``
+     - 16 cycles
 
 Resets
 ------
@@ -140,7 +184,8 @@ synchronizer in its own domain, so the logic behind it leaves reset on the
 third rising clock edge after the release. No port accepts a transfer while
 the logic behind it is in reset: ``rd_axi_arvalid``, ``rd_axi_rready``,
 ``wr_axi_awvalid``, ``wr_axi_wvalid`` and ``wr_axi_bready`` are low, and
-``apb_pready`` is low during ``presetn``.
+``apb_pready`` is low during ``presetn``. They fall, as does ``irq``, at the
+first rising edge of their clock after the reset is asserted.
 
 =====================  ======================================================
 Reset                  Effect
@@ -150,7 +195,12 @@ Reset                  Effect
                        AXI transactions are abandoned, and the fabric side of
                        both ports must be reset with it. While it is asserted,
                        and until the ``aclk`` side has left reset, every APB
-                       access completes with ``pslverr`` and no effect.
+                       access completes with ``pslverr`` and no effect. An
+                       access that ends within four ``pclk`` edges of the
+                       assertion may complete normally, its effect then
+                       cleared by the reset. One that starts within three
+                       ``pclk`` edges after the ``aclk`` side has left reset
+                       may still complete with ``pslverr`` and no effect.
 ``presetn`` alone      The APB slave and the ``pclk`` half of the crossing
                        return to reset. An access in progress is abandoned
                        without ``pready``. Jobs in the ``aclk`` domain carry
@@ -164,7 +214,8 @@ both                   Everything returns to reset. They may be released in
 Minimum length
 ~~~~~~~~~~~~~~
 
-Each reset must be held low for at least 40 ns, four ``pclk`` periods.
+Each reset must be held low for at least four ``pclk`` periods (40 ns at
+100 MHz).
 
 - The ``aclk`` logic needs two ``aclk`` edges with its reset asserted, one
   for the reset registers beside the window and the engines and one for the
@@ -184,26 +235,31 @@ completes with ``pslverr``.
 Where requests meet
 -------------------
 
-=========================================  ====================================
-Requests                                   Outcome
-=========================================  ====================================
-13 requesters on one bank                  Round robin over the requesters
-                                           that hold a request; each waits at
-                                           most 12 grants. Order between
-                                           requesters is free.
-An engine's write and copy read of one     The read is sent only after the
-word                                       write has been granted, so it
-                                           returns the written data.
-Drain read against a new chunk's write of  The write waits until the drain
-the same slot word                         has retired the old word.
-Two jobs                                   Jobs never overlap. The next job's
-                                           first AR follows the last B of the
-                                           previous job.
-Two chunks of one job on the write port    Bytes are written in stream order,
-                                           each byte once.
-PUSH while four descriptors are queued     ``pslverr``, the descriptor is
-                                           dropped.
-APB access during ``aresetn``              ``pslverr``, no effect.
-Software write of ``IRQ_STATUS`` in the    The set wins, so no event is lost.
-cycle a status bit is set
-=========================================  ====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - 9 requesters on one bank (2 x ``ENGINES`` + 1)
+     - Writes and reads each go round robin and take turns while both wait,
+       and a read competes only while a read-data register is free. Order
+       between requesters is free.
+   * - An engine's write and copy read of one word
+     - The read is sent only after the write has been granted, so it
+       returns the written data.
+   * - Drain read against a new chunk's write of the same slot word
+     - The write waits until the drain has retired the old word.
+   * - Two jobs
+     - Jobs never overlap. The next job's first AR follows the last B of the
+       previous job.
+   * - Two chunks of one job on the write port
+     - Bytes are written in stream order, each byte once.
+   * - PUSH while four descriptors wait to start
+     - ``pslverr``, the descriptor is dropped.
+   * - APB access during ``aresetn``
+     - ``pslverr``, no effect.
+   * - Software write of ``IRQ_STATUS`` in the cycle a status bit is set
+     - The set wins, so no event is lost.
+   * - ``ERROR`` write in the cycle a stop records its cause
+     - The new cause wins.

@@ -129,9 +129,9 @@ Jobs
 A job has a source address (8-byte aligned, bits 2:0 are ignored), a source
 length in bytes, a destination address (any byte) and flags. The output
 stream is the concatenation of the job's chunk outputs in source order,
-written from the destination address. A source length of zero completes at
-once with no AXI traffic. A source that ends inside a header or inside a
-chunk's padded streams stops the job.
+written from the destination address. A source length of zero completes
+with no AXI traffic. A source that ends inside a header or inside a chunk's
+padded streams stops the job.
 
 Units
 -----
@@ -381,7 +381,8 @@ status set. Then: no further AR or AW is issued, every R beat still owed is
 accepted and discarded, every W beat still owed is sent with zero strobes,
 and every B is collected. The job control then pulses ``clear`` and only then
 starts the next descriptor. ``clear`` is also pulsed after every job that
-completes.
+completes. Errors during the stop sequence change neither ``ERROR`` nor
+``IRQ_STATUS``.
 
 Budgets
 -------
@@ -416,8 +417,7 @@ plan allows.
 
 The window keeps its twelve banks and its slots for engines 0 to 3. The macros
 are the twelve banks and eight FIFOs. Each engine then sustains 4.17 bytes a
-cycle on the asset workload, because the drain and the write port, which the
-engines share, run at 17 to 19 bytes a cycle.
+cycle on the asset workload.
 
 The planned size is corrected to the measured four-engine design: about
 165,000 cells at synthesis for the delta revision, buffers and ties aside,
