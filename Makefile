@@ -5,6 +5,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 B := $(BUILD_DIR)
+
+# The sign-off configuration that the project's own checks report under:
+# their rows in signoff/pending are keyed by it, so that the delta's misses
+# never stand under the base's rows.
+export SIGNOFF_NAME ?= lacewing
 LOGS := $(B)/logs
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys

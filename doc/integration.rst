@@ -253,7 +253,8 @@ SPEF         SS, TT, FF       the kit has one extraction rule set, so all
                               three hold the same parasitics
 Netlist      \-               Verilog with the scan chains stitched, without
                               taps and fill
-SDC          ``func``,        as read by the block's own timing
+SDC          SS, TT, FF;      as read by the block's own timing at that corner
+             ``func``,        (``lacewing_MODE_CORNER.sdc``)
              ``shift``
 ===========  ===============  ==================================================
 
@@ -263,16 +264,22 @@ SDC          ``func``,        as read by the block's own timing
   its own drivers.
 - Shift timing is carried by the ``shift`` SDC only. No Liberty model
   covers it.
+- The block's constraints count port delays from the mean clock arrival at
+  its registers, which differs by corner. Each SDC holds plain numbers with
+  its own corner's arrival added to the input delays and taken from the
+  output delays, and names that arrival in a comment. Time each corner with
+  its own file.
 - The SRAM macros have typical-only Liberty models. Their arcs carry a 10%
   derate at every corner (``constraints/lacewing_common.sdc``), so every
   timing figure through the banks and FIFOs, in the views and in these
   notes, is an estimate.
-- The current views are those of the base's hand-off layout
-  (``runs/vtclose.rst``), whose cells include SLVT and RVT twins of LVT
-  cells; a chip flow reading the netlist needs all three Vt libraries.
-  ``make check-views`` holds each corner's model to the block's own timing
-  at 32 ports, and both SDC files stand alone. That layout is not signed
-  off, so the views serve a trial floorplan of the chip, not tape-out.
+- The hand-off layout's cells include SLVT and RVT twins of LVT cells, so
+  a chip flow reading the netlist needs all three Vt libraries.
+- ``make check-views`` holds each corner's model to the block's own timing
+  at 32 ports, checks that each SDC stands alone and that its noted
+  ``aclk`` and ``pclk`` arrivals are those timed at its corner. The layout
+  with the current RTL has not yet been routed, so no views of it exist and
+  none is signed off.
 
 Engines and throughput
 ----------------------

@@ -121,7 +121,7 @@ Offset   Name            Access  Contents
 0x02C    ``DST_LO``      RW      destination address 31:0
 0x030    ``DST_HI``      RW      7:0 destination address 39:32
 0x034    ``PUSH``        WO      write: queue the descriptor held in 0x020 to
-                                 0x030, with the written value as its flags;
+                                 0x030 (the written value is ignored);
                                  with four descriptors waiting to start (the
                                  running job is not counted) it completes
                                  with ``pslverr`` and no effect. Reads 0.
@@ -137,7 +137,7 @@ engine that found a malformed chunk, 7 for a header fault, and 0 for causes
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered on ``aclk``. The
 job-done bit is set at each job completed without error, the stopped bit at
-each stop. The descriptor flags are kept for software and have no effect.
+each stop.
 
 Jobs run one at a time in queue order. A job starts in the cycle after the
 previous one has completed or its stop sequence has ended.
@@ -160,6 +160,9 @@ the table says otherwise.
    * - Job-done bit of ``IRQ_STATUS``, ``DONE_COUNT`` and ``irq``, from the
        handshake of the job's last B
      - 12 cycles
+   * - The same, from the handshake of the job's last R beat (a read owes
+       both its beats, also when the second holds none of the job's bytes)
+     - 4 cycles
    * - Completion of a zero-length job (``DONE_COUNT`` and ``IRQ_STATUS``
        set), from the end of its PUSH access, while no other job runs or
        waits
@@ -251,8 +254,8 @@ Where requests meet
    * - Drain read against a new chunk's write of the same slot word
      - The write waits until the drain has retired the old word.
    * - Two jobs
-     - Jobs never overlap. The next job's first AR follows the last B of the
-       previous job.
+     - Jobs never overlap. The next job's first AR follows the last B and
+       the last R beat of the previous job.
    * - Two chunks of one job on the write port
      - Bytes are written in stream order, each byte once.
    * - PUSH while four descriptors wait to start

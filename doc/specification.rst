@@ -127,7 +127,7 @@ Jobs
 ~~~~
 
 A job has a source address (8-byte aligned, bits 2:0 are ignored), a source
-length in bytes, a destination address (any byte) and flags. The output
+length in bytes and a destination address (any byte). The output
 stream is the concatenation of the job's chunk outputs in source order,
 written from the destination address. A source length of zero completes
 with no AXI traffic. A source that ends inside a header or inside a chunk's
@@ -369,8 +369,13 @@ beats. Write bursts are INCR, 32-byte beats, at most 16 beats, never across a
 4 KiB boundary, ``awid`` 0. A burst is issued once all of its beats are known
 to hold job bytes, from the lengths in the chunk queue, or once the input
 unit has parsed the whole source. Only the first and last beats of a job
-carry partial strobes. The job completes when the B response of its last
-burst has returned.
+carry partial strobes. The job completes once the B response of its last
+burst has returned and the input unit has taken every R beat of the job's
+reads, including a second beat that holds none of the job's bytes. The
+register file holds the placement unit's report until the input unit is
+idle, because the ``clear`` that follows completion empties the input unit's
+read record. The registers show the completion at most 12 cycles after the
+last B and 4 cycles after the last R beat.
 
 Stop sequence
 ~~~~~~~~~~~~~

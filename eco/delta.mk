@@ -48,7 +48,7 @@ DELTA_UTILIZATION := 56
 
 delta-check-floorplan: delta-place
 	@mkdir -p $(DELTA_BUILD)/logs
-	CHECK_DB=$(DELTA_BUILD)/place.odb UTILIZATION_TARGET=$(DELTA_UTILIZATION) \
+	CHECK_DB=$(DELTA_BUILD)/place.odb UTILIZATION_TARGET=$(DELTA_UTILIZATION) SIGNOFF_NAME=lacewing_delta \
 		$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(DELTA_BUILD)/logs/check_floorplan.log
 
 # The delta's whole sign-off, as the base's signoff target: every stage to
@@ -62,14 +62,15 @@ delta-signoff: delta-src
 	ln -f $(DELTA_BUILD)/$(HANDOFF).gds $(DELTA_BUILD)/handoff.gds
 	@status=0; \
 	signoff run signoff/lacewing_delta.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-lacewing-delta || status=1; \
-	CHECK_DB=$(DELTA_BUILD)/$(HANDOFF).odb UTILIZATION_TARGET=$(DELTA_UTILIZATION) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	CHECK_DB=$(DELTA_BUILD)/$(HANDOFF).odb UTILIZATION_TARGET=$(DELTA_UTILIZATION) SIGNOFF_NAME=lacewing_delta \
+		$(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 		| tee $(DELTA_BUILD)/logs/check_floorplan_final.log || status=1; \
 	$(MAKE) -C $(DELTA_SRC) scan-shift BUILD_DIR=$(DELTA_BUILD) \
 		SCAN_DB=$(DELTA_BUILD)/$(HANDOFF).odb SCAN_CHAINS=$(DELTA_BUILD)/reports/scan_chains_cts.txt || status=1; \
 	$(MAKE) -C $(DELTA_SRC) fourstate || status=1; \
-	$(MAKE) clock-report BUILD_DIR=$(DELTA_BUILD) \
+	$(MAKE) clock-report BUILD_DIR=$(DELTA_BUILD) SIGNOFF_NAME=lacewing_delta \
 		CLOCK_DB=$(DELTA_BUILD)/$(HANDOFF).odb CLOCK_SPEF=$(DELTA_BUILD)/$(HANDOFF).spef || status=1; \
-	$(MAKE) check-views BUILD_DIR=$(DELTA_BUILD) || status=1; \
+	$(MAKE) check-views BUILD_DIR=$(DELTA_BUILD) SIGNOFF_NAME=lacewing_delta || status=1; \
 	exit $$status
 
 # BOTH REVISIONS

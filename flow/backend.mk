@@ -98,8 +98,9 @@ views_SETTINGS := HANDOFF VIEW_CORNERS
 
 BACKEND_TCL := flow/scenes.tcl flow/timing.tcl
 VIEWS := $(B)/views
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lacewing_$(corner).lib $(VIEWS)/lacewing_$(corner).spef) \
-	$(VIEWS)/lacewing.lef $(VIEWS)/lacewing.v $(VIEWS)/lacewing_func.sdc $(VIEWS)/lacewing_shift.sdc
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lacewing_$(corner).lib $(VIEWS)/lacewing_$(corner).spef \
+	$(VIEWS)/lacewing_func_$(corner).sdc $(VIEWS)/lacewing_shift_$(corner).sdc) \
+	$(VIEWS)/lacewing.lef $(VIEWS)/lacewing.v
 
 .PHONY: cts groute route finish gds views eco vtswap vtclose final-image eco-image vtswap-image vtclose-image handoff handoff-image
 cts: $(B)/cts.odb
@@ -202,15 +203,15 @@ $(B)/$(HANDOFF).gds: $(B)/gds.sig | $(B)/$(HANDOFF).def
 		2>&1 | tee $(LOGS)/gds.log > /dev/null
 	mv $@.partial $@
 
-# Each corner's views come from a session of their own; the slow one also
-# writes the abstract, the netlist and the constraints of each mode.
+# Each corner's views, with the constraints of each mode at that corner,
+# come from a session of their own; the slow one also writes the abstract
+# and the netlist.
 $(VIEWS)/lacewing_%.lib: $(B)/views.sig | $(B)/$(HANDOFF).odb
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log > /dev/null
 	@if grep -E "not found|matched no" $(LOGS)/views_$*.log; then \
 		echo "views $*: a constraint matches nothing"; rm -f $@; exit 1; fi
 
-$(VIEWS)/lacewing_%.spef: $(VIEWS)/lacewing_%.lib ;
+$(VIEWS)/lacewing_%.spef $(VIEWS)/lacewing_func_%.sdc $(VIEWS)/lacewing_shift_%.sdc: $(VIEWS)/lacewing_%.lib ;
 
-$(VIEWS)/lacewing.lef $(VIEWS)/lacewing.v $(VIEWS)/lacewing_func.sdc $(VIEWS)/lacewing_shift.sdc: \
-	$(VIEWS)/lacewing_SS.lib ;
+$(VIEWS)/lacewing.lef $(VIEWS)/lacewing.v: $(VIEWS)/lacewing_SS.lib ;

@@ -46,12 +46,13 @@ read_spef -corner model $views/lacewing_$corner.spef
 write_timing_model -scene model -library_name lacewing_$corner -cell_name lacewing \
     $views/lacewing_$corner.lib
 
-# CORNER-FREE VIEWS
+# CONSTRAINTS OF THIS CORNER
 # The constraints give port delays from the mean clock arrival at the
 # registers, through a reference pin inside the block. The hand-off SDC
-# holds plain numbers instead, with that arrival at SS added to each input
-# delay and taken from each output delay, so that it reads without the
-# netlist or the sign-off helper.
+# holds plain numbers instead, with this corner's arrival added to each
+# input delay and taken from each output delay, so that it reads without
+# the netlist or the sign-off helper. The arrival differs by corner, so
+# each corner has its own file of each mode.
 proc write_plain_sdc {mode file} {
     global corner
     sta::set_cmd_scene $mode
@@ -90,14 +91,16 @@ proc write_plain_sdc {mode file} {
     close $channel
 }
 
+foreach mode {func shift} {
+    set_mode $mode
+    define_scene $mode -mode $mode -liberty $library_names
+    read_scene_sdc $mode constraints/lacewing_$mode.sdc
+    read_spef -corner $mode $views/lacewing_$corner.spef
+    write_plain_sdc $mode $views/lacewing_${mode}_$corner.sdc
+}
+
+# CORNER-FREE VIEWS
 if {$corner eq "SS"} {
-    foreach mode {func shift} {
-        set_mode $mode
-        define_scene $mode -mode $mode -liberty $library_names
-        read_scene_sdc $mode constraints/lacewing_$mode.sdc
-        read_spef -corner $mode $views/lacewing_$corner.spef
-        write_plain_sdc $mode $views/lacewing_$mode.sdc
-    }
     write_abstract_lef -bloat_occupied_layers $views/lacewing.lef
     set physical {}
     foreach library [[ord::get_db] getLibs] {

@@ -6,7 +6,9 @@ set halo $::env(MACRO_HALO)
 set failures 0
 set open 0
 
-# Misses listed in signoff/pending are reported as open and do not fail.
+# Misses listed in signoff/pending for this configuration are reported as
+# open and do not fail.
+set signoff_name $::env(SIGNOFF_NAME)
 set pending {}
 if {[file exists signoff/pending]} {
     set channel [open signoff/pending]
@@ -21,7 +23,7 @@ if {[file exists signoff/pending]} {
 proc verdict {key passed text} {
     if {$passed} {
         puts "PASS $key: $text"
-    } elseif {"check_floorplan.$key" in $::pending} {
+    } elseif {"check_floorplan.$::signoff_name.$key" in $::pending} {
         puts "OPEN $key: $text (listed in signoff/pending)"
         incr ::open
     } else {

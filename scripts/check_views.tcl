@@ -9,8 +9,9 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     set spef $::env(CHECK_SPEF)
 }
 
-# Misses at a port listed in signoff/pending as check_views.PORT are
-# reported as open.
+# Misses at a port listed in signoff/pending as check_views.NAME.PORT, NAME
+# being this configuration's, are reported as open.
+set signoff_name $::env(SIGNOFF_NAME)
 set pending {}
 if {[file exists signoff/pending]} {
     set channel [open signoff/pending]
@@ -219,6 +220,12 @@ if {![file exists $spef]} {
     finish
 }
 read_spef $spef
+
+# Clock arrivals as the hand-off SDC of this corner counts them, derates in.
+set sdc_arrivals {}
+foreach clock {aclk pclk} {
+    dict set sdc_arrivals $clock [mean_clock_arrival $clock]
+}
 unset_timing_derate
 
 foreach clock {aclk pclk} {
@@ -361,7 +368,7 @@ proc compare {port clock} {
         puts [format "%s %-26s %-6s %-15s model %8.2f %8.2f  block %8.2f %8.2f  difference %7.2f %7.2f  %s" \
             $corner $name [expr {$direction eq "input" ? "in" : "out"}] $kind {*}$figures {*}$block \
             {*}$differences $verdict]
-        if {$verdict ne "ok" && "check_views.$port" in $::pending} {
+        if {$verdict ne "ok" && "check_views.$::signoff_name.$port" in $::pending} {
             puts "OPEN $corner $name (listed in signoff/pending)"
         } elseif {$verdict ne "ok"} {
             lappend ::failures "$corner $name"
@@ -389,8 +396,8 @@ foreach {port direction} [array get misses] {
 # The written SDC of each mode must stand alone: it is run in an empty safe
 # interpreter in which every SDC command is a stub, so that a source line, a
 # variable, a Tcl command beyond list or a port delay that still counts from
-# a pin inside the block fails. The SDC is corner-free and is checked with
-# the slow corner.
+# a pin inside the block fails. Each corner has its own SDC of each mode,
+# and its noted clock arrivals must be those of that corner.
 set sdc_commands {
     current_design create_clock create_generated_clock set_clock_uncertainty set_propagated_clock
     set_clock_latency set_clock_transition set_clock_groups set_input_delay set_output_delay
@@ -409,38 +416,57 @@ proc sdc_command {name args} {
     }
     return ""
 }
-if {$corner eq "SS"} {
-    foreach mode {func shift} {
-        set file $views/lacewing_$mode.sdc
-        if {![file exists $file]} {
-            fail "no hand-off SDC $file"
-            continue
-        }
-        set channel [open $file]
-        set text [read $channel]
-        close $channel
-        set sdc_delays 0
-        set sdc_referenced 0
-        set sandbox [interp create -safe]
-        foreach name $sdc_commands {
-            interp alias $sandbox $name {} sdc_command $name
-        }
-        foreach name [$sandbox eval {info commands}] {
-            if {$name ni $sdc_commands && $name ne "list"} {
-                $sandbox hide $name
+foreach mode {func shift} {
+    set file $views/lacewing_${mode}_$corner.sdc
+    if {![file exists $file]} {
+        fail "no hand-off SDC $file"
+        continue
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set noted [regexp -all -line {^# \S+: mean arrival at the registers [0-9.]+ ps at \S+$} $text]
+    set noted_here [regexp -all -line "^# \\S+: mean arrival at the registers \[0-9.\]+ ps at $corner\$" $text]
+    if {$noted == 0 || $noted != $noted_here} {
+        fail "SDC $mode holds the clock arrivals of another corner than $corner ($noted_here of $noted notes)"
+    }
+
+    # The functional arrivals must be the ones timed here.
+    if {$mode eq "func"} {
+        foreach clock {aclk pclk} {
+            if {![regexp -line "^# $clock: mean arrival at the registers (\[0-9.\]+) ps" $text - written]} {
+                fail "SDC func notes no arrival of $clock"
+                continue
+            }
+            set timed [dict get $sdc_arrivals $clock]
+            if {abs($written - $timed) > 0.5} {
+                fail [format "SDC func holds a %s arrival of %.1f ps, timed %.1f ps at %s" $clock $written $timed $corner]
+            } else {
+                puts [format "SDC func: %s arrival %.1f ps, timed %.1f ps at %s" $clock $written $timed $corner]
             }
         }
-        if {[catch {$sandbox eval $text} message]} {
-            fail "SDC $mode does not stand alone: $message"
-        } elseif {$sdc_delays == 0} {
-            fail "SDC $mode has no port delays"
-        } elseif {$sdc_referenced} {
-            fail "SDC $mode: $sdc_referenced of $sdc_delays port delays count from a pin inside the block"
-        } else {
-            puts "SDC $mode: stands alone, $sdc_delays port delays as plain numbers"
-        }
-        interp delete $sandbox
     }
+    set sdc_delays 0
+    set sdc_referenced 0
+    set sandbox [interp create -safe]
+    foreach name $sdc_commands {
+        interp alias $sandbox $name {} sdc_command $name
+    }
+    foreach name [$sandbox eval {info commands}] {
+        if {$name ni $sdc_commands && $name ne "list"} {
+            $sandbox hide $name
+        }
+    }
+    if {[catch {$sandbox eval $text} message]} {
+        fail "SDC $mode does not stand alone: $message"
+    } elseif {$sdc_delays == 0} {
+        fail "SDC $mode has no port delays"
+    } elseif {$sdc_referenced} {
+        fail "SDC $mode: $sdc_referenced of $sdc_delays port delays count from a pin inside the block"
+    } else {
+        puts "SDC $mode: stands alone, $sdc_delays port delays as plain numbers"
+    }
+    interp delete $sandbox
 }
 
 finish

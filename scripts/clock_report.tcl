@@ -31,7 +31,9 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) eq "global"} {
     estimate_parasitics -placement
 }
 
-# Misses under a key listed in signoff/pending are reported as open.
+# Misses under a key listed in signoff/pending for this configuration are
+# reported as open.
+set signoff_name $::env(SIGNOFF_NAME)
 set pending {}
 if {[file exists signoff/pending]} {
     set channel [open signoff/pending]
@@ -43,8 +45,8 @@ if {[file exists signoff/pending]} {
 set failures {}
 set open {}
 proc fail {text {key structure}} {
-    global failures open pending
-    if {"clock_report.$key" in $pending} {
+    global failures open pending signoff_name
+    if {"clock_report.$signoff_name.$key" in $pending} {
         lappend open $text
         puts "OPEN $text (listed in signoff/pending)"
     } else {
