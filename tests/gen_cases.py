@@ -596,8 +596,30 @@ def bank_cases():
     return [job.case("last_write")]
 
 
+# A one-chunk job of 24 source bytes, all in the first beat of its 64-byte
+# block, so every read of the job holds nothing in its second beat. The job
+# behind it has a literal chunk and a chunk with matches.
+def owed_beat_cases():
+    rng = random.Random("owed_beat")
+    job = Job()
+    job.steps([Step(rng.randbytes(2))])
+    cases = [job.case("owed_first")]
+
+    job = Job()
+    job.steps([Step(rng.randbytes(40))])
+    job.steps([
+        Step(rng.randbytes(20), 7, 40),
+        Step(rng.randbytes(12), 64, 60),
+        Step(rng.randbytes(5), 100, 150),
+        Step(rng.randbytes(13)),
+    ])
+    cases.append(job.case("owed_next"))
+    return cases
+
+
 def all_cases():
-    return offset_cases() + size_cases() + workload_cases() + malformed_cases() + delta_cases() + bank_cases()
+    return (offset_cases() + size_cases() + workload_cases() + malformed_cases() + delta_cases() + bank_cases() +
+            owed_beat_cases())
 
 
 # STATISTICS
