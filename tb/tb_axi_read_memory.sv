@@ -23,8 +23,10 @@ module tb_axi_read_memory #(
 
     input  int           latency_min,
     input  int           latency_max,
+    input  int           beat_gap,             // cycles from the first beat taken to the second offered
     input  int           arready_gap_pct,
     input  int           rvalid_gap_pct,
+    input  logic         hold_ar,              // keep arready low
     input  longint       error_beat,           // beat number answered with SLVERR, -1 for none
     output longint       beat_count,
     output longint       ar_count,
@@ -39,6 +41,7 @@ module tb_axi_read_memory #(
     longint pending_addr [$];
     longint pending_due [$];
     int     beat_index;
+    longint second_due;
     longint cycle;
     int     reset_edges;
 
@@ -98,6 +101,7 @@ module tb_axi_read_memory #(
         outstanding = 0;
         reset_edges = 0;
         beat_index = 0;
+        second_due = 0;
         ar_waiting = 0;
         arready = 0;
         rvalid = 0;
@@ -160,7 +164,7 @@ module tb_axi_read_memory #(
             end
             ar_waiting <= arvalid && !arready;
             ar_held <= {araddr, arlen, arsize, arburst, arid};
-            arready <= (arready_gap_pct == 0) || (int'($urandom_range(99)) >= arready_gap_pct);
+            arready <= !hold_ar && ((arready_gap_pct == 0) || (int'($urandom_range(99)) >= arready_gap_pct));
 
             // R CHANNEL
             if (rvalid && rready) begin
@@ -172,10 +176,11 @@ module tb_axi_read_memory #(
                     beat_index = 0;
                 end else begin
                     beat_index = 1;
+                    second_due = cycle + beat_gap;
                 end
             end
             if (!rvalid || rready) begin
-                if (pending_addr.size() > 0 && pending_due[0] <= cycle
+                if (pending_addr.size() > 0 && (beat_index == 1 ? second_due : pending_due[0]) <= cycle
                         && ((rvalid_gap_pct == 0) || (int'($urandom_range(99)) >= rvalid_gap_pct))) begin
                     rvalid <= 1;
                     rdata <= beat_data(pending_addr[0] + 32 * beat_index);
