@@ -94,8 +94,10 @@ module lacewing_tb;
     // FABRIC SETTINGS
     int     read_latency_min;
     int     read_latency_max;
+    int     read_beat_gap;
     int     arready_gap;
     int     rvalid_gap;
+    logic   hold_ar;
     longint read_error_beat;
     longint read_beats;
     longint read_requests;
@@ -187,8 +189,10 @@ module lacewing_tb;
         .rid             (rd_axi_rid),
         .latency_min     (read_latency_min),
         .latency_max     (read_latency_max),
+        .beat_gap        (read_beat_gap),
         .arready_gap_pct (arready_gap),
         .rvalid_gap_pct  (rvalid_gap),
+        .hold_ar         (hold_ar),
         .error_beat      (read_error_beat),
         .beat_count      (read_beats),
         .ar_count        (read_requests),
@@ -400,6 +404,51 @@ module lacewing_tb;
         end
     end
 
+    // LAST HANDSHAKES OF EACH JOB
+    // Reads and bursts complete in order, so each R and B handshake belongs
+    // to the oldest open request.
+    int     read_request_job [$];
+    int     write_request_job [$];
+    bit     read_second_beat;
+    longint job_last_r [0:MAX_JOBS-1];
+    longint job_last_b [0:MAX_JOBS-1];
+    logic   irq_before;
+    longint irq_rise;               // first rise since the bench set it to -1
+
+    initial begin
+        read_second_beat = 0;
+        irq_before = 0;
+        irq_rise = 0;
+    end
+
+    always @(posedge aclk) begin
+        irq_before <= irq;
+        if (irq && !irq_before && irq_rise < 0)
+            irq_rise <= cycle;
+        if (!aresetn) begin
+            read_request_job.delete();
+            write_request_job.delete();
+            read_second_beat = 0;
+        end else begin
+            if (rd_axi_arvalid && rd_axi_arready)
+                read_request_job.push_back(source_job(longint'(rd_axi_araddr)));
+            if (rd_axi_rvalid && rd_axi_rready && read_request_job.size() > 0) begin
+                if (read_request_job[0] >= 0)
+                    job_last_r[read_request_job[0]] = cycle;
+                if (read_second_beat)
+                    void'(read_request_job.pop_front());
+                read_second_beat = !read_second_beat;
+            end
+            if (wr_axi_awvalid && wr_axi_awready)
+                write_request_job.push_back(dest_job(longint'(wr_axi_awaddr)));
+            if (wr_axi_bvalid && wr_axi_bready && write_request_job.size() > 0) begin
+                if (write_request_job[0] >= 0)
+                    job_last_b[write_request_job[0]] = cycle;
+                void'(write_request_job.pop_front());
+            end
+        end
+    end
+
     // FAILURE
     task automatic fail(input string message);
         $display("ERROR %0.3f ns test %s: %s", $realtime, test, message);
@@ -516,7 +565,8 @@ module lacewing_tb;
     endfunction
 
     task automatic new_job(input string name, input longint source_length, input longint length,
-                           input int cause, input bit header_fault, input int kind, output int job);
+                           input int cause, input bit header_fault, input int kind, output int job,
+                           input int source_word = -1);
         longint source;
         longint dest;
         longint reserve;
@@ -525,7 +575,10 @@ module lacewing_tb;
         job = job_total;
         job_total++;
 
-        source = align_up(source_next, 64) + 8 * longint'($urandom_range(7));
+        if (source_word < 0)
+            source = align_up(source_next, 64) + 8 * longint'($urandom_range(7));
+        else
+            source = align_up(source_next, 64) + 8 * longint'(source_word);
         source_next = source + source_length + 64;
         if (source_next > SOURCE_BASE + 8 * longint'(SOURCE_WORDS) - 128)
             fail("source memory of the bench is full");
@@ -566,8 +619,10 @@ module lacewing_tb;
     endfunction
 
     // Loads a case of tests/cases. A cause other than -1 replaces the one of
-    // job.hex (error injection), and the job's output then may stop early.
-    task automatic prepare_case(input string name, input int cause_override, output int job);
+    // job.hex (error injection), and the job's output then may stop early. A
+    // source word of 0 to 7 places the source at that word of a 64-byte block.
+    task automatic prepare_case(input string name, input int cause_override, output int job,
+                                input int source_word = -1);
         logic [63:0] info [0:3];
         string folder;
         int cause;
@@ -589,7 +644,8 @@ module lacewing_tb;
         end
         if (cause_override >= 0)
             cause = cause_override;
-        new_job(name, longint'(info[0]), length, cause, header_fault, cause == CAUSE_NONE ? COMPLETE : STOPPABLE, job);
+        new_job(name, longint'(info[0]), length, cause, header_fault, cause == CAUSE_NONE ? COMPLETE : STOPPABLE, job,
+                source_word);
         job_chunks[job] = int'(info[3]);
         if (name.len() == 11 && name.substr(0, 9) == "bad_engine")
             job_engine[job] = name.substr(10, 10).atoi();
@@ -803,6 +859,74 @@ module lacewing_tb;
         set_fabric(100, 128, 0, 70, 0, 8);
         names = '{"off1", "len4096", "lit_ext"};
         run_batch(names, 0, 200000.0);
+        run_owed_beat(0);
+        run_owed_beat(1);
+    endtask
+
+    // READ BEAT OWED AT COMPLETION
+    // All 24 source bytes of owed_first lie in the first beat of each of its
+    // reads, and every second beat comes 200 cycles after the first, so the
+    // job can write its output and get its B response while its last read
+    // still owes a beat. The job behind it must be decoded in full, whether it
+    // is queued at once or pushed after that beat has arrived. Two pushes
+    // take longer than the first job, so arready is held until both are in.
+    task automatic run_owed_beat(input bit push_late);
+        string what;
+        int first;
+        int next;
+        logic [31:0] status;
+        real deadline;
+        what = push_late ? "owed beat, next job pushed late" : "owed beat, next job queued";
+        prepare_case("owed_first", -1, first, 0);
+        prepare_case("owed_next", -1, next);
+        set_fabric(4, 4, 0, 0, 1, 4);
+        read_beat_gap = 200;
+        apb_write(REG_IRQ_STATUS, 32'h3);
+        apb_write(REG_IRQ_ENABLE, 32'h1);
+        irq_rise = -1;
+        hold_ar = !push_late;
+        push_job(first, 0);
+        if (push_late) begin
+            fork : wait_done
+                wait (irq_rise >= 0);
+                begin
+                    #20000;
+                    fail($sformatf("%s: owed_first not done within 20 us", what));
+                end
+            join_any
+            disable wait_done;
+            while (read_outstanding != 0)
+                @(posedge aclk);
+            repeat (20) @(posedge aclk);
+            apb_read(REG_STATUS, status);
+            if ((status & 32'h73) != 0)
+                fail($sformatf("%s: STATUS %h before the next job, expected idle", what, status));
+        end
+        push_job(next, 0);
+        hold_ar = 0;
+
+        // ERROR and the output first, then the open transactions
+        deadline = $realtime + 50000.0;
+        do begin
+            apb_read(REG_STATUS, status);
+            if ($realtime > deadline)
+                fail($sformatf("%s: not idle after 50 us, STATUS %h", what, status));
+        end while ((status & 32'h73) != 0);
+        if (irq_rise < 0)
+            fail($sformatf("%s: no interrupt", what));
+        $display("%s: %0d cycles from the last R of owed_first to irq, %0d from its last B", what,
+                 irq_rise - job_last_r[first], irq_rise - job_last_b[first]);
+        apb_read(REG_ERROR, status);
+        if (status != 0)
+            fail($sformatf("%s: ERROR %h", what, status));
+        check_done_count(what);
+        check_output(first);
+        check_output(next);
+        wait_idle(1000.0, what);
+        apb_write(REG_IRQ_STATUS, 32'h3);
+        apb_write(REG_IRQ_ENABLE, 32'h0);
+        read_beat_gap = 0;
+        $display("%0.3f ns: %s done", $realtime, what);
     endtask
 
     task automatic run_errors();
@@ -1476,12 +1600,14 @@ module lacewing_tb;
         scan_en = 0;
         scan_mode = 0;
         scan_in = 0;
+        hold_ar = 0;
         hold_aw = 0;
         hold_w = 0;
         read_error_beat = -1;
         write_error_burst = -1;
         write_error_job = -1;
         set_fabric(20, 40, 0, 0, 2, 10);
+        read_beat_gap = 0;
         job_total = 0;
         expected_done = 0;
         source_next = SOURCE_START;
