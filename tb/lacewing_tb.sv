@@ -815,11 +815,20 @@ module lacewing_tb;
         longint bytes;
         longint cycles;
         real figure;
+        int latency_min;
+        int latency_max;
         if (!$value$plusargs("case=%s", name))
             name = "asset";
         if (name.len() > 6 && name.substr(0, 5) == "delta_" && !delta_revision)
             fail($sformatf("workload %s needs revision delta", name));
-        set_fabric(24, 40, 0, 0, 4, 12);
+        latency_min = 24;
+        latency_max = 40;
+        void'($value$plusargs("read_latency_min=%d", latency_min));
+        void'($value$plusargs("read_latency_max=%d", latency_max));
+        if (latency_min < 1 || latency_max < latency_min)
+            fail($sformatf("read latency %0d to %0d cycles", latency_min, latency_max));
+        $display("%s workload: read latency %0d to %0d cycles", name, latency_min, latency_max);
+        set_fabric(latency_min, latency_max, 0, 0, 4, 12);
         prepare_case(name, -1, job);
         if (job_cause[job] != CAUSE_NONE)
             fail($sformatf("workload %s: the case stops with cause %0d", name, job_cause[job]));
