@@ -105,6 +105,12 @@ fourstate:
 formal:
 	tests/formal/run.sh $(B)
 
+# Workload throughput over 16 draws of the fabric for the base, six engines,
+# the delta revision and 128 cycles of read latency, outside CI.
+.PHONY: throughput
+throughput: delta-src
+	tests/throughput/run.sh
+
 # Clock tree by branch: skew at SS and clock pin slew at TT, on extracted
 # wires where a SPEF is given, on the global routes kept in the database
 # with CLOCK_SPEF=global, and on placement estimates with CLOCK_SPEF empty.

@@ -1,0 +1,146 @@
+#!/bin/bash
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+root=$(pwd)
+
+out=${THROUGHPUT_DIR:-build/throughput}
+draws=${DRAWS:-16}
+jobs=${JOBS:-4}
+threshold=${THRESHOLD:-4.00}
+configs=${*:-base six delta latency128}
+mkdir -p $out
+
+# CONFIGURATIONS
+# Each configuration names its build, whether the target holds for it, and
+# the plusargs of its workload run. The built block has four engines, so
+# six engines are measured for comparison only.
+declare -A build_of target_of args_of
+build_of[base]=base;  target_of[base]=yes; args_of[base]=""
+build_of[six]=six;    target_of[six]=no;   args_of[six]=""
+build_of[delta]=delta; target_of[delta]=yes; args_of[delta]="+case=delta_asset_full"
+build_of[latency128]=base; target_of[latency128]=yes; args_of[latency128]="+read_latency_min=128 +read_latency_max=128"
+
+for config in $configs; do
+    if [ -z "${build_of[$config]:-}" ]; then
+        echo "throughput: unknown configuration $config" >&2
+        exit 2
+    fi
+done
+
+# BUILDS
+# The flags are those of the sign-off bench. Six engines come from a copy of
+# the top with its ENGINES default changed, because the parameter sits below
+# the bench's top, where -G cannot reach it.
+bench_files() {
+    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' "$1"
+}
+
+build() {
+    local name=$1
+    local files
+    case $name in
+        base)
+            files=$(bench_files design.json)
+            ;;
+        six)
+            mkdir -p $out/six
+            sed 's/^\(    parameter ENGINES = \)4,$/\16,/' rtl/lacewing.v > $out/six/lacewing.v
+            if ! grep -q "^    parameter ENGINES = 6,$" $out/six/lacewing.v; then
+                echo "throughput: ENGINES default not found in rtl/lacewing.v" >&2
+                exit 2
+            fi
+            files=$(bench_files design.json | sed "s|rtl/lacewing.v|$out/six/lacewing.v|")
+            ;;
+        delta)
+            if [ ! -f build/delta/src/rtl/lacewing.v ] || [ ! -f eco/delta.json ]; then
+                echo "throughput: build/delta/src is missing, run make delta-src first" >&2
+                exit 2
+            fi
+            files=$(bench_files eco/delta.json)
+            ;;
+    esac
+    rm -rf $out/$name/obj
+    mkdir -p $out/$name
+    if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+            -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+            --x-initial unique --x-assign unique -j $jobs --top-module lacewing_tb \
+            --Mdir $out/$name/obj -o bench sim/macros/*.v $files > $out/$name.build.log 2>&1 \
+            || [ ! -x $out/$name/obj/bench ]; then
+        echo "throughput: the $name bench did not build, see $out/$name.build.log" >&2
+        exit 2
+    fi
+}
+
+built=""
+for config in $configs; do
+    name=${build_of[$config]}
+    case " $built " in
+        *" $name "*) ;;
+        *) echo "building $name"; build $name; built="$built $name" ;;
+    esac
+done
+
+# DRAWS
+# Each draw is one seed. The run prints its figure before its own check of
+# 4 bytes a cycle, so a run that fails only that check still gives a figure.
+for config in $configs; do
+    for seed in $(seq 1 $draws); do
+        echo "$config $seed $out/${build_of[$config]}/obj/bench +verilator+seed+1 +test=workload +seed=$seed ${args_of[$config]} +period_ns=1"
+    done
+done > $out/draws.txt
+
+while read -r config seed command; do
+    echo "$command > $out/$config.$seed.log 2>&1 || true"
+done < $out/draws.txt | xargs -P $jobs -I {} bash -c {}
+
+# FIGURES
+# A draw counts only with one workload line, matching FIGURE lines and a
+# last bench line that passes or fails on the throughput check alone.
+status=0
+for config in $configs; do
+    figures=$out/$config.figures
+    : > $figures
+    for seed in $(seq 1 $draws); do
+        log=$out/$config.$seed.log
+        if ! awk -v seed=$seed -v config=$config '
+            /^[a-z_]+ workload: [0-9]+ bytes acknowledged in [0-9]+ cycles with [0-9] engines$/ {
+                bytes = $3; cycles = $7; engines = $10; workload++ }
+            /^FIGURE engine_bytes_per_cycle / { printed = $3; figure_lines++ }
+            /^FIGURE cycles / { printed_cycles = $3; cycle_lines++ }
+            /^BENCH (PASS|FAIL)$/ { verdict = $0 }
+            /^ERROR / { last_error = $0 }
+            END {
+                if (workload != 1 || figure_lines != 1 || cycle_lines != 1 || cycles <= 0) exit 1
+                exact = bytes / cycles / engines
+                if (printed_cycles != cycles || exact - printed > 0.005 || printed - exact > 0.005) exit 1
+                if (verdict == "BENCH FAIL" && last_error !~ /below the sustained 4$/) exit 1
+                if (verdict != "BENCH PASS" && verdict != "BENCH FAIL") exit 1
+                printf "%s %d %.4f %.2f %d %d\n", config, seed, exact, exact * engines, cycles, engines
+            }' $log >> $figures; then
+            echo "throughput: $config seed $seed: no parsed figure, see $log" >&2
+            status=2
+            continue
+        fi
+        tail -n 1 $figures | awk '{ printf "%s seed %2d: %.2f bytes a cycle per engine, %.2f for the block, %d cycles\n", $1, $2, $3, $4, $5 }'
+    done
+    if [ $(wc -l < $figures) -ne $draws ]; then
+        status=2
+        continue
+    fi
+    sort -g -k 3 $figures | awk -v threshold=$threshold -v target=${target_of[$config]} -v config=$config '
+        { value[NR] = $3; block[NR] = $4; if ($3 < threshold) under++ }
+        END {
+            middle = (NR % 2) ? value[(NR + 1) / 2] : (value[NR / 2] + value[NR / 2 + 1]) / 2
+            printf "%s: worst %.2f, median %.2f, best %.2f bytes a cycle per engine (block %.2f to %.2f) over %d draws, %d under %.2f%s\n",
+                config, value[1], middle, value[NR], block[1], block[NR], NR, under, threshold,
+                target == "yes" ? "" : " (not a target)"
+            exit (target == "yes" && under > 0) ? 1 : 0
+        }' || { [ $status -eq 2 ] || status=1; }
+done
+
+case $status in
+    0) echo "THROUGHPUT PASS" ;;
+    1) echo "THROUGHPUT FAIL" ;;
+    *) echo "THROUGHPUT ERROR" ;;
+esac
+exit $status
