@@ -18,7 +18,15 @@ declare -A build_of target_of args_of
 build_of[base]=base;  target_of[base]=yes; args_of[base]=""
 build_of[six]=six;    target_of[six]=no;   args_of[six]=""
 build_of[delta]=delta; target_of[delta]=yes; args_of[delta]="+case=delta_asset_full"
-build_of[latency128]=base; target_of[latency128]=yes; args_of[latency128]="+read_latency_min=128 +read_latency_max=128"
+
+# latencyN: the base with every read's first beat N cycles after its AR.
+for config in $configs; do
+    if [[ $config =~ ^latency([0-9]+)$ ]]; then
+        build_of[$config]=base
+        target_of[$config]=yes
+        args_of[$config]="+read_latency_min=${BASH_REMATCH[1]} +read_latency_max=${BASH_REMATCH[1]}"
+    fi
+done
 
 for config in $configs; do
     if [ -z "${build_of[$config]:-}" ]; then
