@@ -295,14 +295,26 @@ chunks of 4096 output bytes, 122,424 source bytes in all, with a hash chain
 searched 32 deep, one step of lazy matching, a minimum match of 4 bytes and
 offsets up to 4095.
 
-The bench run ``test=workload`` decodes it on a fabric model with 24 to 40
-cycles of read latency and no gaps. It wrote and acknowledged 262,144 bytes
-in 15,712 cycles, which is 4.17 bytes a cycle per engine (16.7 for the
-block) against the goal of 4.00 (``signoff run --only lock,design,bench``,
-``runs/synth_engines.rst``).
+The bench run ``test=workload`` decodes it on a fabric model whose reads
+each take 24 to 40 cycles to their first beat, drawn per read, with every
+ready high, no gaps and B 4 to 12 cycles after the last W. The figure is
+the output bytes over the cycles from the first AR to the last B. Over 16
+draws (``make throughput``, ``runs/throughput_draws.rst``):
 
-With six engines the same workload gave 3.04 bytes a cycle per engine, about
-18.2 for the block, so 50% more engines gained about 9%.
+=====================================  =====  ======  ====  ===============
+Bytes a cycle per engine               Worst  Median  Best  Draws under 4
+=====================================  =====  ======  ====  ===============
+four engines                           3.75   4.16    4.38  1 of 16
+four engines, 128 cycles of latency    3.80   3.90    3.91  16 of 16
+six engines (block 17.76 to 18.86)     2.96   3.07    3.14  16 of 16
+delta revision, delta chunks           2.42   2.45    2.47  16 of 16
+=====================================  =====  ======  ====  ===============
+
+The target of 4 is therefore missed on the worst draw. An engine writes a
+new chunk only once the drain has started on its previous one, and the
+drain goes in stream order, so the engines decode in groups of four chunks
+and each group waits for its slowest chunk. The read timing decides which
+chunks share a group.
 
 Not signed off
 --------------
@@ -324,8 +336,9 @@ routing, DRC, LVS, power grid and IR drop pass. The rows of
 - clock_report.skew and clock_report.slew: the project's own clock report
   on the same layout (169.5 ps of ``aclk`` spread at SS, 430 pins over
   60 ps at TT).
-- The delta revision's workload on delta chunks runs at 2.47 bytes a cycle
-  per engine against 4 (``runs/delta_execute.rst``).
+- Throughput: 3.75 bytes a cycle per engine on the worst of 16 draws,
+  3.80 at 128 cycles of read latency, and 2.42 on delta chunks, against 4
+  (``runs/throughput_draws.rst``).
 
 Also open:
 

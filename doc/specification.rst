@@ -421,8 +421,9 @@ estimate of 46,000 cells, so ``ENGINES`` is set to 4, the smallest count the
 plan allows.
 
 The window keeps its twelve banks and its slots for engines 0 to 3. The macros
-are the twelve banks and eight FIFOs. Each engine then sustains 4.17 bytes a
-cycle on the asset workload.
+are the twelve banks and eight FIFOs. Over 16 draws of the bench's fabric
+an engine gives 3.75 to 4.38 bytes a cycle on the asset workload, so the
+target of 4 is missed on the worst draw (``runs/throughput_draws.rst``).
 
 The planned size is corrected to the measured four-engine design: about
 165,000 cells at synthesis for the delta revision, buffers and ties aside,
