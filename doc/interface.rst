@@ -162,7 +162,7 @@ the table says otherwise.
      - 12 cycles
    * - The same, from the handshake of the job's last R beat (a read owes
        both its beats, also when the second holds none of the job's bytes)
-     - 4 cycles
+     - 5 cycles
    * - Completion of a zero-length job (``DONE_COUNT`` and ``IRQ_STATUS``
        set), from the end of its PUSH access, while no other job runs or
        waits

@@ -374,8 +374,8 @@ burst has returned and the input unit has taken every R beat of the job's
 reads, including a second beat that holds none of the job's bytes. The
 register file holds the placement unit's report until the input unit is
 idle, because the ``clear`` that follows completion empties the input unit's
-read record. The registers show the completion at most 12 cycles after the
-last B and 4 cycles after the last R beat.
+read record. ``irq`` shows the completion at most 12 cycles after the last
+B and 5 cycles after the last R beat.
 
 Stop sequence
 ~~~~~~~~~~~~~
