@@ -925,6 +925,11 @@ module lacewing_tb;
             fail($sformatf("%s: no interrupt", what));
         $display("%s: %0d cycles from the last R of owed_first to irq, %0d from its last B", what,
                  irq_rise - job_last_r[first], irq_rise - job_last_b[first]);
+        if (irq_rise <= job_last_r[first])
+            fail($sformatf("%s: irq before the last R beat of owed_first", what));
+        if (irq_rise - job_last_r[first] > 5)
+            fail($sformatf("%s: irq %0d cycles after the last R beat, more than 5", what,
+                           irq_rise - job_last_r[first]));
         apb_read(REG_ERROR, status);
         if (status != 0)
             fail($sformatf("%s: ERROR %h", what, status));
