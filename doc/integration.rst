@@ -319,33 +319,24 @@ chunks share a group.
 Not signed off
 --------------
 
-The whole sign-off run on the hand-off layout of the base (the routed base
-with its Vt moves, ``runs/vtclose.rst``) ended ``SIGNOFF FAIL`` with 25
-groups passed. No endpoint fails setup or hold at any corner (+11.7 ps at
-SS, +3.0 ps at FF); the slack group failed only because its pending row no
-longer had a miss under it, and with the row removed it passes alone. Logic check,
-routing, DRC, LVS, power grid and IR drop pass. The rows of
-``signoff/pending``:
+The block is not signed off, and no views of the current RTL exist yet.
+The RTL changed at ``ee3b5b4`` (a job completes only once every R beat of
+its reads has been taken), and both revisions have been laid out again up
+to global route (``runs/relayout.rst``). The last whole sign-off run judged
+the routed base of the earlier RTL (``runs/signoff_leaf_loads.rst``): no
+endpoint failed setup or hold at any corner, and logic check, routing,
+DRC, LVS, power grid and IR drop passed. The rows of ``signoff/pending``:
 
-- clocks: 405 clock pins over 60 ps of slew at TT, up to 219.4 ps, on the
-  leaf nets below the bank ports' clock gates, which are routed on M2 and
-  M3 with their buffers up to 49 um from their sinks
-  (``runs/clock_leaf_wires.rst``), and two port registers 57.6 ps from the
-  mean clock arrival at SS against 50 ps.
-- electrical: 283 data pins over the 320 ps slew limit at SS.
-- clock_report.skew and clock_report.slew: the project's own clock report
-  on the same layout (169.5 ps of ``aclk`` spread at SS, 430 pins over
-  60 ps at TT).
+- clocks: 13 clock pins over 60 ps of slew at TT, up to 108.7 ps, and
+  port registers up to 72.0 ps from the mean clock arrival at SS against
+  50 ps, on that layout.
+- electrical: 10 data pins over the 320 ps slew limit at SS, on three long
+  wires from the global route's repair buffers, on that layout.
+- clock_report.lacewing.skew and clock_report.lacewing.slew: the project's
+  own clock report on the same layout (153.4 ps of ``aclk`` spread at SS,
+  17 pins over 60 ps at TT).
 - Throughput: 3.75 bytes a cycle per engine on the worst of 16 draws,
   3.80 at 128 cycles of read latency, and 2.42 on delta chunks, against 4
   (``runs/throughput_draws.rst``).
-
-Also open:
-
-- The ECO that moves the bank ports' leaf clock buffers to their sinks and
-  repairs data slew has run up to routing only: it cut the estimated clock
-  pins over the limit to 38 but opened hold at FF to -29.4 ps
-  (``runs/clock_leaf_wires.rst``).
-- The delta revision is being routed in the base outline; its
-  utilization is an estimate and its views do not exist yet.
+- The delta revision has not been routed; its utilization is an estimate.
 - Two mutants survive in the testbench's mutant check (``tb/README.rst``).

@@ -71,3 +71,10 @@ run has a record:
   see, and that the global routes do show), and the branch balance that
   the global route stage now runs on its own routes; the free-running
   leaves balanced the same way made the spread worse.
+- ``throughput_draws.rst``: the workload's throughput over 16 draws of
+  the fabric, at fixed read latencies from 8 to 128 cycles, with six
+  engines and on delta chunks; the worst draw misses the target, and a
+  probe of the drain shows where the time goes.
+- ``relayout.rst``: both revisions laid out again on the RTL of
+  ``ee3b5b4`` (job completion waits for owed R beats), up to global
+  route.
