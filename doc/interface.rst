@@ -158,11 +158,10 @@ the table says otherwise.
        (busy set in ``STATUS``)
      - 4 cycles
    * - Job-done bit of ``IRQ_STATUS``, ``DONE_COUNT`` and ``irq``, from the
-       handshake of the job's last B
-     - 12 cycles
-   * - The same, from the handshake of the job's last R beat (a read owes
-       both its beats, also when the second holds none of the job's bytes)
-     - 5 cycles
+       handshake of the job's last B, or of its last R beat if that comes
+       later (a read owes both its beats, also when the second holds none
+       of the job's bytes)
+     - 12 cycles after the B, 5 after the R beat
    * - Completion of a zero-length job (``DONE_COUNT`` and ``IRQ_STATUS``
        set), from the end of its PUSH access, while no other job runs or
        waits

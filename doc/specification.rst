@@ -375,7 +375,7 @@ reads, including a second beat that holds none of the job's bytes. The
 register file holds the placement unit's report until the input unit is
 idle, because the ``clear`` that follows completion empties the input unit's
 read record. ``irq`` shows the completion at most 12 cycles after the last
-B and 5 cycles after the last R beat.
+B, or 5 cycles after the last R beat where that comes later.
 
 Stop sequence
 ~~~~~~~~~~~~~
