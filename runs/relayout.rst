@@ -42,4 +42,68 @@ write port's ``placement.write.available[15]`` from the register file.
 Global route
 ------------
 
-(running)
+The base's global route took 1 h 51 min. The first route had no overflow
+(31.6% of the resources used, M2 the fullest at 58.4%), and the
+incremental routes after the balance and the repairs wrote no congestion
+report. At its end, with parasitics from the global routes::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow         -36.4       14.3       -340.7          0.0
+    func_fast         211.4        3.4          0.0          0.0
+    shift_slow        180.0       37.6          0.0          0.0
+    shift_fast        537.8       15.0          0.0          0.0
+
+The worst setup paths end at the bank-port channel's return registers to
+engine 2 (``window.channel[0].select.engine_return[2].data[51]``, -36.4 ps)
+and the engines' command decoders (-35.9 ps). Hold is met, 1,066 hold
+buffers in two rounds.
+
+The branch balance on the global routes did not converge
+--------------------------------------------------------
+
+The tree's branches stood from -20.8 to +106.2 ps of the free-running
+registers' mean before the balance. After its four rounds they stood from
+-24.5 to +130.3 ps, and the second balance after the repairs left them at
+-9.7 to +130.2 ps. All of the latest branches are the drain's reorder slots
+of lanes 2 and 3 (+122.3 to +130.2 ps). Hold before repair was -83.8 ps at
+SS and -65.9 ps at FF (TNS -67,305 ps at FF), led by those slots'
+registers, against -20.2 ps at FF on the earlier RTL's global route with
+the balance (``runs/route_clock.rst``).
+
+A scratch session repeated the global route and the four rounds on the
+same clock-tree database with a log line for each move, and gave the same
+offsets after the fourth round (-24.5 to +130.3 ps)::
+
+    before      -20.8 to +106.2 ps
+    round 1     -69.3 to  +89.1 ps   54 taken from higher nets, 1 delayed
+    round 2     -63.2 to +117.0 ps   32 and 19
+    round 3     -97.6 to +143.9 ps   41 and 18
+    round 4     -24.5 to +130.3 ps   13 and 12
+
+Its first round shows the cause. The moves of one round are chosen from
+one timing of the tree, but several gates go to the same higher net, so
+that net's added loads and wire make every gate on it later than
+estimated: five gates went to ``delaynet_10_aclk`` and seven to
+``delaynet_20_aclk`` in round 1. A move is also taken whenever it lowers
+the offset's size, even when it overshoots: 29 of the 54 moves were
+estimated to leave their branch early, such as reorder lane 0's slot 4,
+from +52.1 ps late to an estimated 45.4 ps early. The overshoots are
+delayed in the next round and the loaded nets pull their other gates
+late, so the rounds swing rather than settle. The delta's balance
+converged on its own placement (below).
+
+``make clock-report CLOCK_DB=build/lacewing/groute.odb CLOCK_SPEF=global``
+on the result::
+
+    aclk   32200 sinks  earliest 400.5  mean 455.3  latest 573.2  skew 172.7 ps
+    OPEN aclk skew 172.7 ps over 100.0 ps at SS (listed in signoff/pending)
+
+The reorder slots of lanes 2 and 3 clock their registers at 549 to 559 ps,
+and the latest sink is a write-entry register of bank 9 at 573.2 ps. The
+earlier RTL's global route with the same tree scripts gave 106.0 ps
+(``runs/route_clock.rst``).
+
+The stage scripts were left as they are in this layout, because a change
+to them renews the global route's signature. A fix takes at most one gate
+onto a net in a round and a move only when it at least halves the offset;
+it has not been written or run.

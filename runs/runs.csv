@@ -80,3 +80,6 @@ base_groute_clock_balance,4,313.2 x 195.48,global route,-50.5,-238.3,-21.3,0,,38
 exp_groute_split,4,313.2 x 195.48,global route,-52.0,-260.9,6.4,0,,38418,,"base in a build of its own with the wide tree nets cut (tree stage as ad0f4d4, global route as 2f4c10b): 18 nets cut; 1343 hold buffers on global routes; clock report on global routes at the end: aclk spread 106.0 ps SS (128.6 without the cut), 97.9 ps TT, 12 clock pins over 60 ps at TT; registers at ports (probe) none over 50 ps from the mean, worst 27.8; tree 33 min, global route 2 h 15 min"
 delta_cts_split,4,313.2 x 195.48,clock tree,-10.1,-22.5,14.6,,,39371,200999,delta at ad0f4d4: 16 scan chains end below no gate; 468 leaf buffers moved; 18 wide tree nets cut; 2639 clock buffers and 5167 hold buffers; 36 min
 base_groute_split,4,313.2 x 195.48,global route,-52.0,-294.1,15.0,0,,38423,,"base at ad0f4d4 (cut tree of the exp_groute_split trial): balance before repair as in the trial; after the repairs branches -10.4..+28.2 ps of the 537.2 ps mean; second balance moved 1 branch; 1343 + 53 hold buffers; hold +15.0 ps at FF in both modes; 2 h 20 min beside the delta's tree and global route"
+relayout_base_cts,4,313.2 x 195.48,clock tree,6.2,0.0,12.8,,,38057,190533,"base on the RTL of ee3b5b4 (job completion waits for owed R beats), stage scripts of ee3b5b4: synthesis 179,859 cells; placement -21.0 ps; 18 wide tree nets cut; 510 leaf buffers moved; 2560 clock buffers and 4668 hold buffers; chains end below no gate; 31 min"
+relayout_delta_cts,4,313.2 x 195.48,clock tree,-11.0,-16.7,9.2,,,39382,201185,"delta on the RTL of ee3b5b4: synthesis 190,201 cells; placement -59.1 ps; 19 wide tree nets cut; 465 leaf buffers moved; 2602 clock buffers and 5122 hold buffers; 33 min"
+relayout_base_groute,4,313.2 x 195.48,global route,-36.4,-340.7,3.4,0,,38430,,"base on the RTL of ee3b5b4: branch balance on global routes did not converge (-20.8..+106.2 ps before, -24.5..+130.3 after 4 rounds; reorder lanes 2 and 3 about 125 ps late); before repair -155.8 ps setup SS and -65.9 ps hold FF; 1066 hold buffers; clock report on global routes: aclk spread 172.7 ps SS; 1 h 51 min"
