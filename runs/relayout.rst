@@ -103,6 +103,12 @@ and the latest sink is a write-entry register of bank 9 at 573.2 ps. The
 earlier RTL's global route with the same tree scripts gave 106.0 ps
 (``runs/route_clock.rst``).
 
+At TT on the same routes 23 clock pins are over 60 ps of slew. The worst,
+259.7 ps, is engine 2's data gate, which the balance hung on
+``clknet_1_1_0_aclk``, a net of 9 pins over 190.6 um. The others, up to
+165.5 ps, are registers of bank 6's, 9's and 11's ports on leaf nets of
+30 to 70 um.
+
 The stage scripts were left as they are in this layout, because a change
 to them renews the global route's signature. A fix takes at most one gate
 onto a net in a round and a move only when it at least halves the offset;
