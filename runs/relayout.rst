@@ -109,6 +109,25 @@ At TT on the same routes 23 clock pins are over 60 ps of slew. The worst,
 165.5 ps, are registers of bank 6's, 9's and 11's ports on leaf nets of
 30 to 70 um.
 
+Delta
+~~~~~
+
+The delta's global route took 3 h 3 min beside the base's. Its first route
+had no overflow (33.1% of the resources used). Its balance converged, from
+-27.0 to +115.0 ps before the rounds to -11.4 to +68.9 ps after them and
+-11.1 to +70.7 ps after the second balance, the latest branches being bank
+7's and 8's write entries. At its end::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow         -34.0       24.3       -365.3          0.0
+    func_fast         198.1       15.0          0.0          0.0
+    shift_slow        176.2       31.3          0.0          0.0
+    shift_fast        538.0       15.0          0.0          0.0
+
+The worst setup path ends at the write port's ``placement.write.available``
+(-34.0 ps) and the next at bank 0's write data pins (-31.6 ps). Hold is met
+at the 15 ps margin with 825 hold buffers.
+
 The stage scripts were left as they are in this layout, because a change
 to them renews the global route's signature. A fix takes at most one gate
 onto a net in a round and a move only when it at least halves the offset;

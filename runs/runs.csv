@@ -83,3 +83,4 @@ base_groute_split,4,313.2 x 195.48,global route,-52.0,-294.1,15.0,0,,38423,,"bas
 relayout_base_cts,4,313.2 x 195.48,clock tree,6.2,0.0,12.8,,,38057,190533,"base on the RTL of ee3b5b4 (job completion waits for owed R beats), stage scripts of ee3b5b4: synthesis 179,859 cells; placement -21.0 ps; 18 wide tree nets cut; 510 leaf buffers moved; 2560 clock buffers and 4668 hold buffers; chains end below no gate; 31 min"
 relayout_delta_cts,4,313.2 x 195.48,clock tree,-11.0,-16.7,9.2,,,39382,201185,"delta on the RTL of ee3b5b4: synthesis 190,201 cells; placement -59.1 ps; 19 wide tree nets cut; 465 leaf buffers moved; 2602 clock buffers and 5122 hold buffers; 33 min"
 relayout_base_groute,4,313.2 x 195.48,global route,-36.4,-340.7,3.4,0,,38430,,"base on the RTL of ee3b5b4: branch balance on global routes did not converge (-20.8..+106.2 ps before, -24.5..+130.3 after 4 rounds; reorder lanes 2 and 3 about 125 ps late); before repair -155.8 ps setup SS and -65.9 ps hold FF; 1066 hold buffers; clock report on global routes: aclk spread 172.7 ps SS; 1 h 51 min"
+relayout_delta_groute,4,313.2 x 195.48,global route,-34.0,-365.3,15.0,0,,,,"delta on the RTL of ee3b5b4: branch balance converged (-27.0..+115.0 ps before, -11.1..+70.7 at the end); before repair -127.0 ps setup SS and -22.1 ps hold FF; 825 hold buffers; 3 h 3 min beside the base's global route"
