@@ -129,6 +129,21 @@ The worst setup path ends at the write port's ``placement.write.available``
 at the 15 ps margin with 825 hold buffers.
 
 The stage scripts were left as they are in this layout, because a change
-to them renews the global route's signature. A fix takes at most one gate
-onto a net in a round and a move only when it at least halves the offset;
-it has not been written or run.
+to them renews the global route's signature. A scratch trial of a change
+that takes at most one gate onto a net in a round, and a move only when it
+at least halves the offset, ran the same rounds without pin access first.
+Its first round made 15 moves and 1 delay, and left the branches from
+-111.9 to +99.0 ps (from -16.7 to +117.8 ps), so it does not settle them
+either. It was stopped after that round; the early branch it left was not
+read.
+
+Clock report of the delta on its global routes (``make clock-report
+BUILD_DIR=build/delta CLOCK_DB=build/delta/groute.odb CLOCK_SPEF=global
+SIGNOFF_NAME=lacewing_delta``)::
+
+    aclk   32658 sinks  earliest 431.3  mean 483.5  latest 570.4  skew 139.1 ps
+    FAIL aclk skew 139.1 ps over 100.0 ps at SS
+    clock pins over 60 ps of slew at TT: 18
+       109.4 ps  engine[1].copy_engine.data_gate.icg/CLK   delaynet_27_aclk   8 pins 202.7 um
+
+Here too the worst slew is a gate that the balance hung on a far net.
