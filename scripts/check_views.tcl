@@ -425,8 +425,19 @@ foreach mode {func shift} {
     set channel [open $file]
     set text [read $channel]
     close $channel
-    set noted [regexp -all -line {^# \S+: mean arrival at the registers [0-9.]+ ps at \S+$} $text]
-    set noted_here [regexp -all -line "^# \\S+: mean arrival at the registers \[0-9.\]+ ps at $corner\$" $text]
+
+    # Arrival notes, one for each clock: name, arrival in ps and corner.
+    set notes {}
+    set noted 0
+    set noted_here 0
+    foreach {- clock arrival noted_corner} [regexp -all -inline -line \
+            {^# (\S+): mean arrival at the registers ([0-9.]+) ps at (\S+)$} $text] {
+        dict set notes $clock $arrival
+        incr noted
+        if {$noted_corner eq $corner} {
+            incr noted_here
+        }
+    }
     if {$noted == 0 || $noted != $noted_here} {
         fail "SDC $mode holds the clock arrivals of another corner than $corner ($noted_here of $noted notes)"
     }
@@ -434,10 +445,11 @@ foreach mode {func shift} {
     # The functional arrivals must be the ones timed here.
     if {$mode eq "func"} {
         foreach clock {aclk pclk} {
-            if {![regexp -line "^# $clock: mean arrival at the registers (\[0-9.\]+) ps" $text - written]} {
+            if {![dict exists $notes $clock]} {
                 fail "SDC func notes no arrival of $clock"
                 continue
             }
+            set written [dict get $notes $clock]
             set timed [dict get $sdc_arrivals $clock]
             if {abs($written - $timed) > 0.5} {
                 fail [format "SDC func holds a %s arrival of %.1f ps, timed %.1f ps at %s" $clock $written $timed $corner]
