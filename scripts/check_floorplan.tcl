@@ -8,22 +8,13 @@ set open 0
 
 # Misses listed in signoff/pending for this configuration are reported as
 # open and do not fail.
-set signoff_name $::env(SIGNOFF_NAME)
-set pending {}
-if {[file exists signoff/pending]} {
-    set channel [open signoff/pending]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^\s*(check_floorplan\.\S+)} $line -> key]} {
-            lappend pending $key
-        }
-    }
-    close $channel
-}
+source scripts/pending.tcl
+set pending [pending_items check_floorplan]
 
 proc verdict {key passed text} {
     if {$passed} {
         puts "PASS $key: $text"
-    } elseif {"check_floorplan.$::signoff_name.$key" in $::pending} {
+    } elseif {$key in $::pending} {
         puts "OPEN $key: $text (listed in signoff/pending)"
         incr ::open
     } else {

@@ -11,15 +11,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 
 # Misses at a port listed in signoff/pending as check_views.NAME.PORT, NAME
 # being this configuration's, are reported as open.
-set signoff_name $::env(SIGNOFF_NAME)
-set pending {}
-if {[file exists signoff/pending]} {
-    set channel [open signoff/pending]
-    foreach line [split [read $channel] "\n"] {
-        lappend pending [lindex $line 0]
-    }
-    close $channel
-}
+source scripts/pending.tcl
+set pending [pending_items check_views]
 
 set failures {}
 proc fail {text} {
@@ -368,7 +361,7 @@ proc compare {port clock} {
         puts [format "%s %-26s %-6s %-15s model %8.2f %8.2f  block %8.2f %8.2f  difference %7.2f %7.2f  %s" \
             $corner $name [expr {$direction eq "input" ? "in" : "out"}] $kind {*}$figures {*}$block \
             {*}$differences $verdict]
-        if {$verdict ne "ok" && "check_views.$::signoff_name.$port" in $::pending} {
+        if {$verdict ne "ok" && $port in $::pending} {
             puts "OPEN $corner $name (listed in signoff/pending)"
         } elseif {$verdict ne "ok"} {
             lappend ::failures "$corner $name"

@@ -33,20 +33,13 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) eq "global"} {
 
 # Misses under a key listed in signoff/pending for this configuration are
 # reported as open.
-set signoff_name $::env(SIGNOFF_NAME)
-set pending {}
-if {[file exists signoff/pending]} {
-    set channel [open signoff/pending]
-    foreach line [split [read $channel] "\n"] {
-        lappend pending [lindex $line 0]
-    }
-    close $channel
-}
+source scripts/pending.tcl
+set pending [pending_items clock_report]
 set failures {}
 set open {}
 proc fail {text {key structure}} {
-    global failures open pending signoff_name
-    if {"clock_report.$signoff_name.$key" in $pending} {
+    global failures open pending
+    if {$key in $pending} {
         lappend open $text
         puts "OPEN $text (listed in signoff/pending)"
     } else {
