@@ -58,6 +58,13 @@ engine 2 (``window.channel[0].select.engine_return[2].data[51]``, -36.4 ps)
 and the engines' command decoders (-35.9 ps). Hold is met, 1,066 hold
 buffers in two rounds.
 
+.. image:: relayout_groute_density.png
+   :width: 450
+
+The base's global-route database with its placement density
+(``flow/image.tcl``, stage ``groute``); ``relayout_delta_groute_density.png``
+is the delta's.
+
 The branch balance on the global routes did not converge
 --------------------------------------------------------
 

@@ -84,3 +84,6 @@ relayout_base_cts,4,313.2 x 195.48,clock tree,6.2,0.0,12.8,,,38057,190533,"base 
 relayout_delta_cts,4,313.2 x 195.48,clock tree,-11.0,-16.7,9.2,,,39382,201185,"delta on the RTL of ee3b5b4: synthesis 190,201 cells; placement -59.1 ps; 19 wide tree nets cut; 465 leaf buffers moved; 2602 clock buffers and 5122 hold buffers; 33 min"
 relayout_base_groute,4,313.2 x 195.48,global route,-36.4,-340.7,3.4,0,,38430,,"base on the RTL of ee3b5b4: branch balance on global routes did not converge (-20.8..+106.2 ps before, -24.5..+130.3 after 4 rounds; reorder lanes 2 and 3 about 125 ps late); before repair -155.8 ps setup SS and -65.9 ps hold FF; 1066 hold buffers; clock report on global routes: aclk spread 172.7 ps SS; 1 h 51 min"
 relayout_delta_groute,4,313.2 x 195.48,global route,-34.0,-365.3,15.0,0,,,,"delta on the RTL of ee3b5b4: branch balance converged (-27.0..+115.0 ps before, -11.1..+70.7 at the end); before repair -127.0 ps setup SS and -22.1 ps hold FF; 825 hold buffers; 3 h 3 min beside the base's global route"
+balance_rounds_trial,4,313.2 x 195.48,clock balance on global routes (trial),,,,,,,,"scratch session on the base's cts.odb of ee3b5b4, global route and the 4 balance rounds of flow/route_clock.tcl with a log line a move: -20.8..+106.2 ps before; -69.3..+89.1, -63.2..+117.0, -97.6..+143.9 and -24.5..+130.3 ps after rounds 1 to 4 (same end as the stage); round 1: 54 moves, 29 estimated to overshoot, 5 gates onto delaynet_10_aclk and 7 onto delaynet_20_aclk"
+balance_fix_trial,4,313.2 x 195.48,clock balance on global routes (trial),,,,,,,,"as balance_rounds_trial without pin access, with at most one gate onto a net a round and a move only when it halves the offset: -16.7..+117.8 ps before, -111.9..+99.0 ps after round 1 (15 moves, 1 delay); stopped; not a fix"
+throughput_draws,4,,bench workload over 16 draws,,,,,,,,"make throughput at 3822fb0 on the RTL of ee3b5b4: base worst 3.75 bytes a cycle per engine (seed 10), median 4.16; 128-cycle latency worst 3.80; six engines 2.96; delta 2.42; only a fixed latency of 64 meets 4 on every draw (runs/throughput_draws.rst)"
