@@ -135,3 +135,20 @@ The installed router has no setting for the batch size (its
 same area with fewer, larger graphs. Routing this die without swap
 therefore needs a router that writes back in smaller batches, or a smaller
 die. The flow keeps the swap file.
+
+Another allocator
+-----------------
+
+To rule out the C library's allocator as a whole, not only its per-thread
+heaps, the global-route database of the current base (``runs/relayout.rst``)
+was routed in a session that reads only the database and routes (4
+threads, the first pass only), with jemalloc 5.3 preloaded
+(``LD_PRELOAD``, ``MALLOC_CONF=background_thread:true,dirty_decay_ms:2000,
+muzzy_decay_ms:0``, confirmed in the process's mappings), beside the
+flow's own route of the same database. Pin access ended at 2.3 GB, and
+the first tenth of the first pass at 16.7 GB by the router's own line
+(19.1 GB resident a few minutes later, by ``/proc``), where the C
+library's allocator had given 18.3 GB on the earlier base. The run was
+stopped there. The growth is the router's live data, not the allocator's
+holding of freed memory, which agrees with the batch reading above. The
+flow keeps the C library's allocator.
