@@ -141,8 +141,25 @@ that takes at most one gate onto a net in a round, and a move only when it
 at least halves the offset, ran the same rounds without pin access first.
 Its first round made 15 moves and 1 delay, and left the branches from
 -111.9 to +99.0 ps (from -16.7 to +117.8 ps), so it does not settle them
-either. It was stopped after that round; the early branch it left was not
-read.
+either. It was stopped after that round. Its early branch is bank 4's port slot
+0 (73 sinks), which the round moved from ``delaynet_19_aclk`` to
+``clknet_1_0_0_aclk``, a level-1 net, at an estimated 37.0 ps early from
+95.7 ps late; it landed 111.9 ps early, 75 ps earlier than estimated. The
+estimate takes the arrival at the input of the higher net's buffer and
+keeps the gate's own delay; the causes of the gap (the gate's input slew
+on the stronger net, the new wire) were not separated.
+
+The log of the stage's own rounds (the scratch repeat above) also shows
+that a move is taken when the nearest level up leaves the branch almost as
+far early as it was late, since only the size of the estimate is
+compared: in round 2, bank 2's write entries 2 and 3 went from 85.1 and
+85.3 ps late to an estimated 80.5 and 80.2 ps early on
+``clknet_1_1_0_aclk``. Moves estimated to land more than half their offset
+early were 15 of 54 in round 1, 20 of 32 in round 2, 8 of 41 in round 3
+and 1 of 13 in round 4. A balance that pairs such a move with delay
+buffers for the estimated lead, in the same round, and then measures,
+would not swing; it has not been written, since it renews both
+revisions' global routes.
 
 Clock report of the delta on its global routes (``make clock-report
 BUILD_DIR=build/delta CLOCK_DB=build/delta/groute.odb CLOCK_SPEF=global
