@@ -158,8 +158,31 @@ compared: in round 2, bank 2's write entries 2 and 3 went from 85.1 and
 early were 15 of 54 in round 1, 20 of 32 in round 2, 8 of 41 in round 3
 and 1 of 13 in round 4. A balance that pairs such a move with delay
 buffers for the estimated lead, in the same round, and then measures,
-would not swing; it has not been written, since it renews both
-revisions' global routes.
+would not swing, if the estimates held.
+
+A second scratch trial tried that on the base's clock-tree database
+(global route without pin access, 3 threads, 4 rounds): a late branch
+took the higher net, within 60 um of the gate, whose estimate left the
+smallest lead after whole delay buffers of 18 ps, with those buffers at
+the gate in the same round, and one gate onto a net a round. It did not
+settle the branches either::
+
+    before      -16.7 to +117.8 ps   8 branches over +100 ps
+    round 1     -81.0 to +130.3 ps   17
+    round 2     -11.8 to +163.3 ps   62
+    round 3     -36.2 to +151.8 ps   46
+    round 4     -31.3 to +154.7 ps   44
+
+Its log of every branch's offset after each round shows why. The 74
+branches that were never moved or delayed drifted later by a median of
+36.8 ps over the four rounds, up to 61.2 ps; the drain's reorder slots of
+lanes 2 and 3 and the write port's entry 3 drifted by 58.8 to 58.9 ps
+together. A move adds the gate's pin and a wire of up to 60 um to a net
+high in the tree, which slows that net for every branch below it, and no
+estimate of a single move sees that. So a balance on these routes has to
+keep the wires it adds short (or time the tree again after each move),
+rather than choose better among far nets. No such change was written;
+any change renews both revisions' global routes.
 
 Clock report of the delta on its global routes (``make clock-report
 BUILD_DIR=build/delta CLOCK_DB=build/delta/groute.odb CLOCK_SPEF=global
