@@ -181,8 +181,38 @@ together. A move adds the gate's pin and a wire of up to 60 um to a net
 high in the tree, which slows that net for every branch below it, and no
 estimate of a single move sees that. So a balance on these routes has to
 keep the wires it adds short (or time the tree again after each move),
-rather than choose better among far nets. No such change was written;
-any change renews both revisions' global routes.
+rather than choose better among far nets.
+
+Two more scratch trials, on the same database and in the same way, kept
+the added wire off the higher net: where the gate stands more than 10 um
+from the higher net's nearest pin, the first delay buffer of the move
+stands at that pin and drives the long wire (reach up to 80 um). The
+fourth trial also moved a branch only when it was over 25 ps late, and
+not to a net that would need more than about four delay buffers. Offsets
+from the free-running registers' mean, at the end of each round::
+
+    trial                  before   round 1  round 2  round 3  round 4
+    buffer at the far pin  range    -16.7..+117.8  -23.7..+88.4  -28.6..+72.3  -35.2..+102.7  -10.5..+119.4
+                           >50 ps   88       56       12       66       67
+    and only over 25 ps    range    -16.7..+117.8  -18.4..+89.6  -38.2..+86.6  -9.5..+89.9  -10.2..+97.0
+                           >50 ps   88       52       52       53       52
+
+The branches never touched now drifted by a median of 23.6 ps (third
+trial) and 0.1 ps (fourth, at most 14.1 ps), against 36.8 ps. The third
+trial came nearest in its second round (12 branches over 50 ps) and then
+swung again: branches of 12 to 20 ps were moved to high nets with up to 8
+delay buffers, and reorder lane 1's slots, delayed by one buffer each from
+about 19 ps early, landed 53 to 57 ps late. The fourth trial's branches
+stayed where they were after its first round, with a median of 35 to 45
+ps late.
+
+What these runs show about the target: before any round the median
+branch is 64.2 ps after the free-running registers' mean, and the
+free-running registers themselves span 400.0 to 497.2 ps on these routes
+(1% to 99%: 404.3 to 475.8 ps). A spread of 100 ps over all sinks leaves
+the branches no room beyond that span, and the mean (428.8 ps) lies near
+its early end. None of these trials is in the flow; any change to the
+balance renews both revisions' global routes.
 
 Clock report of the delta on its global routes (``make clock-report
 BUILD_DIR=build/delta CLOCK_DB=build/delta/groute.odb CLOCK_SPEF=global
