@@ -211,8 +211,26 @@ branch is 64.2 ps after the free-running registers' mean, and the
 free-running registers themselves span 400.0 to 497.2 ps on these routes
 (1% to 99%: 404.3 to 475.8 ps). A spread of 100 ps over all sinks leaves
 the branches no room beyond that span, and the mean (428.8 ps) lies near
-its early end. None of these trials is in the flow; any change to the
-balance renews both revisions' global routes.
+its early end.
+
+A fifth trial kept the fourth's rules and balanced to the middle of the
+free-running registers' 1% to 99% arrivals (439.0 to 440.1 ps) instead of
+their mean. Offsets from that target::
+
+    before      -26.8 to +107.7 ps   77 branches over +50 ps, median +54.0
+    round 1     -67.3 to  +70.1 ps   12, median +25.8
+    round 2     -13.0 to  +72.3 ps   24, median +28.2
+    round 3      -9.7 to  +70.3 ps   15, median +27.2
+    round 4     -13.7 to  +68.7 ps   15, median +27.6
+
+It is the first variant whose rounds settle: from round 2 on the range
+stays within 2 ps. Its latest clock pin arrives at 544.0 ps, with the
+earliest free-running register at 402.9 ps, about 141 ps apart, where
+the stage's own balance left 573.2 ps against 400.5 ps on the same tree
+(the clock report above). That is still over 100 ps, so the balance
+alone does not close the spread: the free-running registers' own span of
+about 97 ps would have to shrink too. None of these trials is in the
+flow; any change to the balance renews both revisions' global routes.
 
 Clock report of the delta on its global routes (``make clock-report
 BUILD_DIR=build/delta CLOCK_DB=build/delta/groute.odb CLOCK_SPEF=global
