@@ -1,0 +1,39 @@
+Balance trial on global routes (scratch, not in the flow)
+=========================================================
+
+The fifth trial of ``runs/relayout.rst``: the branch balance of
+``flow/cts_balance.tcl`` with three changes, run in a session of its own on
+the base's clock-tree database. Nothing in the flow sources these files.
+
+- A late branch takes the higher net (up to four levels, within 80 um)
+  whose estimate leaves the smallest lead after whole delay buffers of
+  ``CTS_DELAY_STEP``, with those buffers added in the same round; a net
+  takes one gate a round.
+- Where the gate stands more than 10 um from the higher net's nearest pin,
+  the first of those buffers stands at that pin, so that it, not the
+  higher net, drives the long wire.
+- Only branches over 25 ps late move, and not to a net that would need
+  more than about four buffers; the target is the middle of the
+  free-running registers' 1% to 99% arrivals, not their mean.
+
+``cts_balance_trial.tcl`` is ``flow/cts_balance.tcl`` with those changes
+and a dump of every branch's offset (``OFFSET`` lines) and of the clock
+pins' range (``SINKS``; its minimum includes ``pclk`` registers, so read
+the free-running ``aclk`` range from ``report_branch_offsets``).
+``route_clock_trial.tcl`` is ``flow/route_clock.tcl`` that sources it,
+reports after each round and leaves the call to the caller. ``trial.tcl``
+reads ``$BUILD_DIR/cts.odb``, routes globally without pin access and runs
+four rounds.
+
+Run from the repository's top, with ``BUILD_DIR`` a scratch folder that
+holds (a link to) ``build/lacewing/cts.odb`` and a ``reports`` folder, and
+the flow's values of ``PLATFORM_DIR``, ``THREADS`` (3 in the trial),
+``MIN_ROUTING_LAYER``, ``MIN_CLK_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``,
+``ROUTE_LAYER_ADJUSTMENT``, ``CTS_BUFFER``, ``CTS_DELAY_STEP``,
+``CTS_BRANCH_FANOUT``, ``DONT_USE_CELLS``, ``HOLD_MARGIN`` and
+``HOLD_CELLS`` in the environment::
+
+    openroad -no_init -no_splash -exit runs/balance_trial/trial.tcl
+
+The trial ran on the tree of the RTL of ``ee3b5b4`` (about 50 minutes on
+3 threads beside a detailed route).
