@@ -223,7 +223,8 @@ their mean. Offsets from that target::
     round 3      -9.7 to  +70.3 ps   15, median +27.2
     round 4     -13.7 to  +68.7 ps   15, median +27.6
 
-It is the first variant whose rounds settle: from round 2 on the range
+Its scripts are in ``runs/balance_trial/``. It is the first variant whose
+rounds settle: from round 2 on the range
 stays within 2 ps. Its latest clock pin arrives at 544.0 ps, with the
 earliest free-running register at 402.9 ps, about 141 ps apart, where
 the stage's own balance left 573.2 ps against 400.5 ps on the same tree
