@@ -243,3 +243,29 @@ SIGNOFF_NAME=lacewing_delta``)::
        109.4 ps  engine[1].copy_engine.data_gate.icg/CLK   delaynet_27_aclk   8 pins 202.7 um
 
 Here too the worst slew is a gate that the balance hung on a far net.
+
+Detailed route of the base
+--------------------------
+
+``make vtclose`` from the base's global route as recorded above (stage
+scripts unchanged since ``ee3b5b4``; the branch balance there did not
+converge), ``ROUTE_THREADS`` 12. Two scratch sessions ran beside it for
+parts of the run: the allocator probe of ``runs/route_memory.rst`` (about
+40 minutes) and the balance trials above (3 threads each, about 3 hours
+in all). The router ended with no marker and no antenna violation
+(``reports/route_summary.txt``) after 5 h 19 min of its own count, pin
+access 12 min 34 s, then (``logs/route.log``)::
+
+    pass 0   61,070 markers   1 h 19 min   47.0 GB peak by its own count
+    pass 1    7,869           1 h 54 min
+    pass 2    5,305           1 h 15 min
+    pass 3      171              39 min
+    pass 4       15               8 min
+    passes 5 to 8  4, 1, 1, 0      about 6 min
+
+Wire by layer: M2 239,426 um (17%), M3 447,866 um (33%), M4 322,578 um
+(23%), M5 165,784 um (12%), M6 138,997 um (10%), M7 41,214 um (3%). The
+route stage writes no timing; the finish stage (fill, checks, the flow's
+extraction) started at once on ``route.odb``, and the Vt rounds follow
+it. Neither had ended when this record was written, so no routed timing,
+clock report or sign-off figure of this layout exists yet.
