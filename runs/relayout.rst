@@ -267,5 +267,18 @@ Wire by layer: M2 239,426 um (17%), M3 447,866 um (33%), M4 322,578 um
 (23%), M5 165,784 um (12%), M6 138,997 um (10%), M7 41,214 um (3%). The
 route stage writes no timing; the finish stage (fill, checks, the flow's
 extraction) started at once on ``route.odb``, and the Vt rounds follow
-it. Neither had ended when this record was written, so no routed timing,
-clock report or sign-off figure of this layout exists yet.
+it. The finish stage wrote ``final.odb`` and its timing on the flow's
+extraction (``reports/final_timing_summary.txt``)::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow         -46.2        8.2       -442.3          0.0
+    func_fast         210.6       -0.5          0.0         -0.5
+    shift_slow        199.5       29.2          0.0          0.0
+    shift_fast        539.4        4.8          0.0          0.0
+
+Both supply nets are connected (``reports/final_checks.txt``). The worst
+setup skew that the report names pairs a bank 8 write-entry register
+clocked at 531.8 ps with bank 8's SRAM at 333.8 ps. The stage itself had
+not ended (the rest of its reports) and the Vt rounds had not started
+when this record was written; no clock report or sign-off of this layout
+exists yet.
