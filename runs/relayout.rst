@@ -278,7 +278,30 @@ extraction (``reports/final_timing_summary.txt``)::
 
 Both supply nets are connected (``reports/final_checks.txt``). The worst
 setup skew that the report names pairs a bank 8 write-entry register
-clocked at 531.8 ps with bank 8's SRAM at 333.8 ps. The stage itself had
-not ended (the rest of its reports) and the Vt rounds had not started
-when this record was written; no clock report or sign-off of this layout
-exists yet.
+clocked at 531.8 ps with bank 8's SRAM at 333.8 ps.
+
+The Vt rounds followed in the same make (``reports/vtclose_summary.txt``,
+rounds of one corner a session as sign-off times)::
+
+    round 0 FF: vtclose: 28217 endpoints under the hold guard at FF
+    round 0 SS: vtclose: 69 paths under the setup margin, 1 under the hold target, 371 moves
+    round 0 moves: vtclose: 369 cells setup L to SL
+    round 0 moves: vtclose: 2 cells hold L to R
+    round 1 SS: vtclose: 0 paths under the setup margin, 0 under the hold target, 0 moves
+
+369 of 185,497 logic cells are SLVT (0.2%) and 2 are RVT
+(``reports/vtclose_cells.txt``). The stage's own report on ``vtclose.odb``
+(``reports/vtclose_timing_summary.txt``, the flow's two-corner session)::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow           4.2       18.8          0.0          0.0
+    func_fast         210.6        3.6          0.0          0.0
+    shift_slow        199.5       29.2          0.0          0.0
+    shift_fast        539.4        4.8          0.0          0.0
+
+The rounds' one-corner session found no path under the 10 ps setup margin
+after round 0, where this two-corner report reads +4.2 ps at SS; the two
+sessions take port budgets from different reference registers, as
+``runs/vtclose.rst`` describes, and the path behind the +4.2 ps was not
+read. The hand-off layout of the base now exists; its GDS, views, clock
+report and sign-off have not run.
