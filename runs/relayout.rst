@@ -305,3 +305,9 @@ sessions take port budgets from different reference registers, as
 ``runs/vtclose.rst`` describes, and the path behind the +4.2 ps was not
 read. The hand-off layout of the base now exists; its GDS, views, clock
 report and sign-off have not run.
+
+``make vtclose-image`` drew the routed and Vt-moved database with its
+placement density:
+
+.. image:: relayout_vtclose_density.png
+   :width: 500
