@@ -16,14 +16,20 @@ the base's clock-tree database. Nothing in the flow sources these files.
   more than about four buffers; the target is the middle of the
   free-running registers' 1% to 99% arrivals, not their mean.
 
-``cts_balance_trial.tcl`` is ``flow/cts_balance.tcl`` with those changes
-and a dump of every branch's offset (``OFFSET`` lines) and of the clock
-pins' range (``SINKS``; its minimum includes ``pclk`` registers, so read
-the free-running ``aclk`` range from ``report_branch_offsets``).
-``route_clock_trial.tcl`` is ``flow/route_clock.tcl`` that sources it,
-reports after each round and leaves the call to the caller. ``trial.tcl``
-reads ``$BUILD_DIR/cts.odb``, routes globally without pin access and runs
-four rounds.
+``balance_trial.tcl`` holds only the trial's procedures: its
+``branch_arrivals``, ``balance_branches`` and ``balance_on_routes`` replace
+the flow's (``flow/cts_balance.tcl``, ``flow/route_clock.tcl``), and it adds
+a dump of every branch's offset (``OFFSET`` lines) and of the clock pins'
+range (``SINKS``; its minimum includes ``pclk`` registers, so read the
+free-running ``aclk`` range from ``report_branch_offsets``). ``trial.tcl``
+reads ``$BUILD_DIR/cts.odb``, routes globally without pin access, sources
+the flow's ``flow/route_clock.tcl`` with no rounds and then the trial's
+procedures, and runs four rounds. The run recorded in ``runs/relayout.rst``
+used whole copies of the two flow scripts with these changes; the
+procedures here are cut from those copies unchanged, and the other
+procedures are the flow's, which have not changed since. In this form the
+flow's script also writes its before and after reports once, with no round
+between them, and estimates the parasitics once more ahead of the rounds.
 
 Run from the repository's top, with ``BUILD_DIR`` a scratch folder that
 holds (a link to) ``build/lacewing/cts.odb`` and a ``reports`` folder, and

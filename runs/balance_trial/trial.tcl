@@ -18,7 +18,11 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
 }
 global_route -verbose
 estimate_parasitics -global_routing
-source runs/balance_trial/route_clock_trial.tcl
+# The flow's balance script with no rounds defines the procedures and the
+# tree's dummy loads; the trial's procedures then replace the flow's.
+set ::env(ROUTE_CLOCK_ROUNDS) 0
+source flow/route_clock.tcl
+source runs/balance_trial/balance_trial.tcl
 puts "=== before"
 report_branch_offsets
 dump_branch_offsets r-

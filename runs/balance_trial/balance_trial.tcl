@@ -1,44 +1,8 @@
-# BRANCH BALANCE
-# The builder balances the levels of the gates' tree, not its delays, so the
-# gates' branches arrived from 362 to 505 ps at SS and the macros from
-# 309 ps, against 442 ps for the free-running registers. Each branch, and
-# each macro's clock buffer, is brought to the free-running registers' mean
-# arrival: a late one takes its clock from the net higher in the tree that
-# brings it nearest, an early one gets a buffer ahead of its clock pin for
-# each CTS_DELAY_STEP it leads by. A second round corrects what the first
-# misjudged. A buffer of its own beside a moved gate kept the higher net's
-# wire off the gate's clock pin but undid the move, and the branches did
-# not settle.
-# A higher net takes a gate only while it has fewer than CTS_BRANCH_FANOUT
-# loads. Without a cap, one delay net took 33 gates of the drain's reorder
-# slots over 45 um and reached 157 ps of slew at TT on estimated wires; a
-# branch left late stays inside the free-running registers' spread.
-# The clock-tree stage balances on placement estimates and the global route
-# again on the routes (flow/groute.tcl); each estimates the parasitics
-# before it calls balance_branches, whose delay buffers take prefix's name.
-
-# The clock gate or macro clock buffer whose output a clock net hangs
-# below, through buffers only.
-proc branch_head {net} {
-    global branch_heads
-    set name [$net getName]
-    if {[dict exists $branch_heads $name]} {
-        return [dict get $branch_heads $name]
-    }
-    set head ""
-    set driver [net_driver $net]
-    if {$driver ne ""} {
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set head $inst
-        } elseif {[string match BUF* $master]} {
-            set head [branch_head [[$inst findITerm A] getNet]]
-        }
-    }
-    dict set branch_heads $name $head
-    return $head
-}
+# BALANCE TRIAL (scratch, outside the flow)
+# Sourced after flow/route_clock.tcl, which sources flow/cts_balance.tcl:
+# these procedures replace the flow's branch_arrivals, balance_branches and
+# balance_on_routes with the trial's, and add the trial's own. Every other
+# procedure is the flow's. See README.rst in this folder.
 
 # Sum and count of the late arrivals of each branch's sinks, and of the
 # free-running registers under the key "free".
@@ -85,6 +49,7 @@ proc branch_arrivals {} {
 proc nearest_pin_um {net x y} {
     return [lindex [nearest_pin $net $x $y] 0]
 }
+
 proc nearest_pin {net x y} {
     set best 1e12
     set at [list $x $y]
@@ -209,4 +174,35 @@ proc mid_target {} {
     set f [lsort -real $::free_arrivals]
     set n [llength $f]
     return [expr {([lindex $f [expr {$n / 100}]] + [lindex $f [expr {$n - 1 - $n / 100}]]) / 2.0}]
+}
+
+proc balance_on_routes {rounds name} {
+    global build dummies
+    report_to ${name}_before.txt {
+        report_branch_offsets
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+        global_route -start_incremental
+        balance_branches 12 $::env(CTS_DELAY_STEP) delaybuf_route
+        puts "route_clock: [remove_idle_clock_buffers $dummies] idle clock buffers removed"
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $build/reports/route_congestion_clock.rpt
+        global_connect
+        estimate_parasitics -global_routing
+        estimate_parasitics -placement
+        estimate_parasitics -global_routing
+        puts "=== after round $round"
+        report_branch_offsets
+        dump_branch_offsets r$round
+    }
+    # The edits above were made outside the resizer, whose parasitics state
+    # keeps them as pending, and a parasitics estimate from the global routes
+    # leaves that state as it is, so the next repair stopped on EST-0104
+    # (inconsistent parasitics state). An estimate on placement clears it;
+    # the estimate from the routes then replaces it.
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    report_to ${name}_after.txt {
+        report_branch_offsets
+    }
 }
