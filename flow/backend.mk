@@ -38,7 +38,11 @@ export ROUTE_REPAIR    ?= 1
 # (runs/route_balanced.rst, runs/vtclose.rst).
 export ROUTE_SLEW_MARGIN ?= 15
 export FILL_CELLS      := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-export ROUTE_THREADS   ?= 12
+# The detailed router runs alone on the machine's 15 cores: beside other
+# runs, with their memory pushing its own into swap, the same kind of route
+# took 5 h 19 min (runs/relayout.rst) against 2 h 10 min alone
+# (runs/route_balanced.rst).
+export ROUTE_THREADS   ?= 14
 
 # The ECO reads extracted parasitics of final.odb: the flow's own, or
 # signoff's parasitics/CORNER.spef. The GDS, the views and sign-off take the
