@@ -4,6 +4,9 @@ Balance trial on global routes (scratch, not in the flow)
 The fifth trial of ``runs/relayout.rst``: the branch balance of
 ``flow/cts_balance.tcl`` with three changes, run in a session of its own on
 the base's clock-tree database. Nothing in the flow sources these files.
+The flow's balance on global routes (``balance_branches_on_routes`` in
+``flow/route_clock.tcl``) takes these rules from ``cdb5ac2`` on; the trial's
+files run against the flow scripts of ``a71e5ed``, the commit before.
 
 - A late branch takes the higher net (up to four levels, within 80 um)
   whose estimate leaves the smallest lead after whole delay buffers of
