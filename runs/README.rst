@@ -76,5 +76,6 @@ run has a record:
   engines and on delta chunks; the worst draw misses the target, and a
   probe of the drain shows where the time goes.
 - ``relayout.rst``: both revisions laid out again on the RTL of
-  ``ee3b5b4`` (job completion waits for owed R beats), up to global
-  route.
+  ``ee3b5b4`` (job completion waits for owed R beats): the base routed and
+  through the Vt rounds, the balance trials, and both revisions built
+  again with the balance rules of the fifth trial in the global route.

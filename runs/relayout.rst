@@ -311,3 +311,48 @@ placement density:
 
 .. image:: relayout_vtclose_density.png
    :width: 500
+
+Both revisions again, with the balance rules in the global route
+-----------------------------------------------------------------
+
+The build folder of the layout above was lost with the machine that held
+it, before its GDS, views and sign-off had run. On a new machine with an
+empty build cache, both revisions ran again from synthesis with the same
+RTL (``ee3b5b4``), and with the global route's balance taking the fifth
+trial's rules (``balance_branches_on_routes`` in ``flow/route_clock.tcl``,
+``cdb5ac2``): ``make place THREADS=8`` and ``make delta-place THREADS=6``
+side by side, then ``make groute THREADS=11`` and ``make delta-groute
+THREADS=4``.
+
+Synthesis, placement and the clock tree gave the figures of the first
+run above to the digit: 179,859 cells (33,791 um2) for the base and
+190,201 for the delta; base placement -21.0 ps (TNS -49.7, hold +10.7,
+59%), tree +6.2 ps (hold +12.8, 62%); delta tree -11.0 ps (TNS -16.7,
+hold +9.2, 64%). Placement took 52 minutes and the tree 18 on the base.
+The base's first global route is also the same: no overflow, 31.57% of
+the resources used, M2 the fullest at 58.35%.
+
+Branch balance on the base's global routes, offsets from the target (the
+middle of the free-running ``aclk`` registers' 1% to 99% arrivals), from
+``logs/groute.log``::
+
+    round    moves  delays  buffers   offsets           over +50 ps   free-running registers
+    before                            -32.6 to +94.4    29            400.3 to 506.3 ps
+    1        20     13      50        -80.0 to +80.9    12            403.0 to 475.9
+    2         9      7      31         -8.1 to +71.5     5            403.0 to 475.9
+    3         8      0      16         -8.1 to +73.1     9            403.0 to 475.9
+    4         8      0      17         -8.1 to +72.2    11            403.0 to 475.9
+
+The target stayed at 438.5 to 438.8 ps. As in the trial, the rounds
+settle from the second on. Two things differ from the trial's figures:
+the latest free-running register, at 506.3 ps before the rounds, arrives
+at 475.9 ps after them (497.2 ps in the trial), so the free-running
+registers now span 72.9 ps; and rounds 3 and 4 each still move 8 branches
+with 16 or 17 delay buffers and remove 6 idle buffers, so a few branches
+are moved back and forth without gain. The latest branches after round
+4 are bank 11's write entry 1 (+72.2 ps) and the drain's reorder slots of
+lanes 1 and 2 (+51.1 to +71.9 ps); the earliest is bank 4's port slot 0
+(-8.1 ps). The latest branch mean is thus about 511 ps against the
+earliest free-running register at 403.0 ps: the spread over all clock
+pins is still over 100 ps before the repairs on global routes and their
+two rounds of balance.

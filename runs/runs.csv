@@ -94,3 +94,5 @@ balance_damped_trial,4,313.2 x 195.48,clock balance on global routes (trial),,,,
 balance_midtarget_trial,4,313.2 x 195.48,clock balance on global routes (trial),,,,,,,,"as balance_damped_trial with the target at the middle of the free-running registers' 1% to 99% arrivals (439 to 440 ps): -26.8..+107.7 ps before, -67.3..+70.1, -13.0..+72.3, -9.7..+70.3 and -13.7..+68.7 after rounds 1 to 4 (settled from round 2); latest clock pin 544.0 ps against the earliest free-running register at 402.9 ps (the stage: 573.2 against 400.5); scratch, not in the flow (runs/relayout.rst)"
 relayout_base_route,4,313.2 x 195.48,detailed route,,,,,0,,,"base on the RTL of ee3b5b4, on relayout_base_groute (12 threads): 0 markers and 0 antenna violations after 9 passes; 61070 markers after pass 0; flow extraction after finish -46.2 ps setup SS (TNS -442.3), hold -0.5 ps FF; 5 h 19 min by the router's count with pin access, beside scratch sessions; 47.2 GB peak by its own count (runs/relayout.rst)"
 relayout_base_vtclose,4,313.2 x 195.48,vt rounds (flow extraction),4.2,0,3.6,,0,,185497,"base on the RTL of ee3b5b4 after relayout_base_route: 2 rounds, 369 cells to SLVT and 2 to RVT; stage report +4.2 ps setup SS and +3.6 ps hold FF; the rounds' one-corner SS session found no path under the 10 ps margin; not signed off (runs/relayout.rst)"
+relayout2_place,4,313.2 x 195.48,placement,-21.0,-49.7,10.7,,,,,base on the RTL of ee3b5b4 built again from synthesis on a new machine (make place THREADS=8): same figures as the first build to the digit (179859 cells at synthesis); 52 min (runs/relayout.rst)
+relayout2_balance,4,313.2 x 195.48,clock balance on global routes,,,,0,,,,"base, make groute THREADS=11 with the balance rules of cdb5ac2: branches -32.6..+94.4 ps before, -80.0..+80.9, -8.1..+71.5, -8.1..+73.1 and -8.1..+72.2 after rounds 1 to 4 (settled from round 2); free-running aclk registers 400.3..506.3 ps before and 403.0..475.9 after; rounds 3 and 4 still move 8 branches each (runs/relayout.rst)"
