@@ -356,3 +356,27 @@ lanes 1 and 2 (+51.1 to +71.9 ps); the earliest is bank 4's port slot 0
 earliest free-running register at 403.0 ps: the spread over all clock
 pins is still over 100 ps before the repairs on global routes and their
 two rounds of balance.
+
+The delta's balance on its global routes with the same rules (its
+``logs/groute.log``, target 489.0 to 490.1 ps)::
+
+    round    moves  delays  buffers   offsets           over +50 ps   free-running registers
+    before                            -36.8 to +105.1   16            440.6 to 558.2 ps
+    1        10     38      71        -44.8 to +140.0   10            440.6 to 560.1
+    2         7      8      20        -30.0 to +129.4    7            440.6 to 560.1
+    3         8      2      15        -83.0 to  +66.7    3            440.6 to 560.1
+    4         5      2      17        -11.3 to  +92.4    2            440.6 to 560.1
+
+On the delta the rounds do not settle: the range swings by 30 to 60 ps
+from round to round, with bank 9's write entries the latest (+92.4 ps
+after round 4) and fewer branches over +50 ps each round. Its free-running
+registers span 119.5 ps by themselves (1% to 99%: 443.2 to 536.9 ps),
+against 72.9 ps on the base, so on the delta the tree builder's own
+spread already exceeds the 100 ps limit before any branch is counted.
+
+At the time this record was written (17:08 by the machine's clock), the
+base's global route was in its repairs (before them, on the global routes:
+-162.7 ps setup at SS, TNS -14,325 ps, -42.4 ps hold at FF) and the delta's
+in its repairs too; neither had written ``groute.odb``. Both runs were
+ended with the work they were part of, so the next build starts from the
+clock-tree databases if the build cache holds them, else from synthesis.

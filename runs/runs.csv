@@ -96,3 +96,4 @@ relayout_base_route,4,313.2 x 195.48,detailed route,,,,,0,,,"base on the RTL of 
 relayout_base_vtclose,4,313.2 x 195.48,vt rounds (flow extraction),4.2,0,3.6,,0,,185497,"base on the RTL of ee3b5b4 after relayout_base_route: 2 rounds, 369 cells to SLVT and 2 to RVT; stage report +4.2 ps setup SS and +3.6 ps hold FF; the rounds' one-corner SS session found no path under the 10 ps margin; not signed off (runs/relayout.rst)"
 relayout2_place,4,313.2 x 195.48,placement,-21.0,-49.7,10.7,,,,,base on the RTL of ee3b5b4 built again from synthesis on a new machine (make place THREADS=8): same figures as the first build to the digit (179859 cells at synthesis); 52 min (runs/relayout.rst)
 relayout2_balance,4,313.2 x 195.48,clock balance on global routes,,,,0,,,,"base, make groute THREADS=11 with the balance rules of cdb5ac2: branches -32.6..+94.4 ps before, -80.0..+80.9, -8.1..+71.5, -8.1..+73.1 and -8.1..+72.2 after rounds 1 to 4 (settled from round 2); free-running aclk registers 400.3..506.3 ps before and 403.0..475.9 after; rounds 3 and 4 still move 8 branches each (runs/relayout.rst)"
+relayout2_delta_balance,4,313.2 x 195.48,clock balance on global routes,,,,,,,,"delta, make delta-groute THREADS=4 with the balance rules of cdb5ac2: branches -36.8..+105.1 ps before, -44.8..+140.0, -30.0..+129.4, -83.0..+66.7 and -11.3..+92.4 after rounds 1 to 4 (not settled); free-running aclk registers 440.6..560.1 ps (119.5 ps alone); global route not ended (runs/relayout.rst)"
