@@ -110,7 +110,7 @@ fourstate:
 formal:
 	tests/formal/run.sh $(B)
 
-# Workload throughput over 16 draws of the fabric for the base, six engines,
+# Workload throughput over 1,000 draws of the fabric for the base, six engines,
 # the delta revision and 128 cycles of read latency, outside CI.
 .PHONY: throughput
 throughput: delta-src

@@ -42,8 +42,9 @@ Plan review
        pointers, and reads go round-robin over the engines with reserved
        FIFO space.
      - Cases ``lit4096`` and ``cmd_long`` in bench runs ``format_b`` and
-       ``stress``; the workload figure over 16 draws (3.75 to 4.38 bytes a
-       cycle per engine, ``runs/throughput_draws.rst``).
+       ``stress``; the workload figure over 1,000 draws (3.74 to 4.40 bytes
+       a cycle per engine, 3.70 listed as met on every draw,
+       ``runs/throughput_draws.rst``).
    * - 3
      - A 16-beat read into one FIFO delivers 32 bytes a cycle to a port that
        takes 8, so 48 words have nowhere to go while ``rready`` is high.
@@ -145,10 +146,11 @@ Second review
      - The next chunk of an engine is assigned and fetched into the FIFOs
        while the current one decodes. Only decoding and window writes wait
        for the slot.
-     - Workload run at 128 cycles of read latency over 16 draws (``make
+     - Workload run at 128 cycles of read latency over 1,000 draws (``make
        throughput``, ``latency128``): 3.80 to 3.91 bytes a cycle per engine,
-       under the target of 4 on every draw. No fixed latency from 8 to 128
-       cycles holds the target on every draw except 64
+       under the target of 4 on every draw; 3.75 is listed as met on every
+       draw. Over 16 draws each, no fixed latency from 8 to 128 cycles
+       held the target on every draw except 64
        (``runs/throughput_draws.rst``). Not met.
    * - 13
      - The token format did not say how a chunk ends in literals, so two

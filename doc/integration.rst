@@ -298,19 +298,27 @@ offsets up to 4095.
 The bench run ``test=workload`` decodes it on a fabric model whose reads
 each take 24 to 40 cycles to their first beat, drawn per read, with every
 ready high, no gaps and B 4 to 12 cycles after the last W. The figure is
-the output bytes over the cycles from the first AR to the last B. Over 16
-draws (``make throughput``, ``runs/throughput_draws.rst``):
+the output bytes over the cycles from the first AR to the last B. Over
+1,000 draws (``make throughput``, ``runs/throughput_draws.rst``):
 
-=====================================  =====  ======  ====  ===============
-Bytes a cycle per engine               Worst  Median  Best  Draws under 4
-=====================================  =====  ======  ====  ===============
-four engines                           3.75   4.16    4.38  1 of 16
-four engines, 128 cycles of latency    3.80   3.90    3.91  16 of 16
-six engines (block 17.76 to 18.86)     2.96   3.07    3.14  16 of 16
-delta revision, delta chunks           2.42   2.45    2.47  16 of 16
-=====================================  =====  ======  ====  ===============
+=====================================  ======  =====  ======  ====  =================
+Bytes a cycle per engine               Listed  Worst  Median  Best  Draws under 4
+=====================================  ======  =====  ======  ====  =================
+four engines                           3.70    3.74   4.17    4.40  63 of 1,000
+four engines, 128 cycles of latency    3.75    3.80   3.90    3.91  1,000 of 1,000
+six engines                            2.90    2.95   3.08    3.16  1,000 of 1,000
+delta revision, delta chunks           2.40    2.42   2.45    2.48  1,000 of 1,000
+=====================================  ======  =====  ======  ====  =================
 
-The target of 4 is therefore missed on the worst draw. An engine writes a
+Plan on the listed figure, which every one of the 1,000 draws meets: it is
+the worst draw rounded down to the next 0.05 below it, and ``make
+throughput`` fails if any draw falls under it. For the block, the listed
+figures are 14.80 bytes a cycle with four engines, 15.00 at 128 cycles of
+latency, 17.40 with six engines and 9.60 on delta chunks. The draws are a
+sample of the fabric, not a bound, so the margin of 0.02 to 0.05 below
+the worst draw is what covers draws not yet seen.
+
+The target of 4 is therefore missed. An engine writes a
 new chunk only once the drain has started on its previous one, and the
 drain goes in stream order, so the engines decode in groups of four chunks
 and each group waits for its slowest chunk. The read timing decides which
@@ -335,8 +343,8 @@ DRC, LVS, power grid and IR drop passed. The rows of ``signoff/pending``:
 - clock_report.lacewing.skew and clock_report.lacewing.slew: the project's
   own clock report on the same layout (153.4 ps of ``aclk`` spread at SS,
   17 pins over 60 ps at TT).
-- Throughput: 3.75 bytes a cycle per engine on the worst of 16 draws,
-  3.80 at 128 cycles of read latency, and 2.42 on delta chunks, against 4
-  (``runs/throughput_draws.rst``).
+- Throughput: 3.70 bytes a cycle per engine (14.80 for the block), 3.75
+  at 128 cycles of read latency, and 2.40 on delta chunks, each met on
+  every one of 1,000 draws, against 4 (``runs/throughput_draws.rst``).
 - The delta revision has not been routed; its utilization is an estimate.
 - Two mutants survive in the testbench's mutant check (``tb/README.rst``).

@@ -421,9 +421,12 @@ estimate of 46,000 cells, so ``ENGINES`` is set to 4, the smallest count the
 plan allows.
 
 The window keeps its twelve banks and its slots for engines 0 to 3. The macros
-are the twelve banks and eight FIFOs. Over 16 draws of the bench's fabric
-an engine gives 3.75 to 4.38 bytes a cycle on the asset workload, so the
-target of 4 is missed on the worst draw (``runs/throughput_draws.rst``).
+are the twelve banks and eight FIFOs. On the asset workload an engine
+gives at least 3.70 bytes a cycle (14.80 for the block) on every one of
+1,000 draws of the bench's fabric, the worst draw at 3.74 and the median
+at 4.17, so the target of 4 is missed (``runs/throughput_draws.rst``).
+With six engines the block gives at least 17.40 bytes a cycle (2.90 per
+engine) on the same draws.
 
 The planned size is corrected to the measured four-engine design: about
 165,000 cells at synthesis for the delta revision, buffers and ties aside,

@@ -73,8 +73,9 @@ run has a record:
   leaves balanced the same way made the spread worse.
 - ``throughput_draws.rst``: the workload's throughput over 16 draws of
   the fabric, at fixed read latencies from 8 to 128 cycles, with six
-  engines and on delta chunks; the worst draw misses the target, and a
-  probe of the drain shows where the time goes.
+  engines and on delta chunks, then over 1,000 draws, from which the
+  listed figures come (the worst draw rounded down to the next 0.05); the
+  target is missed, and a probe of the drain shows where the time goes.
 - ``relayout.rst``: both revisions laid out again on the RTL of
   ``ee3b5b4`` (job completion waits for owed R beats): the base routed and
   through the Vt rounds, the balance trials, and both revisions built

@@ -1,6 +1,10 @@
 Workload throughput over draws of the fabric
 ============================================
 
+The first part of this record measures 16 draws of each configuration;
+the part "Over 1,000 draws" below gives the figures that the documents
+now list.
+
 The specification's target is 4 bytes a cycle per engine sustained over the
 asset workload. The bench's ``workload`` run measures it once, on one draw
 of read latencies (``+seed=1``), and gave 4.17. This record measures it over
@@ -71,3 +75,60 @@ What stays open
   and not made.
 - The probe showed where the drain waits, not why seed 10's mapping gives
   slower groups chunk by chunk.
+
+Over 1,000 draws
+----------------
+
+Sixteen draws did not find the worst of the fabric: other draws fall below
+the worst of the 16. ``tests/throughput/run.sh`` was run with
+``DRAWS=100`` and then ``DRAWS=1000`` (``+seed=1`` to ``1000``), two
+simulations at a time beside the base's detailed route, on the RTL and
+bench of ``ee3b5b4`` (each draw about half a second of simulation)::
+
+    100 draws
+    base: worst 3.75, median 4.16, best 4.38 (block 15.01 to 17.53), 7 under 4.00
+    six: worst 2.95, median 3.08, best 3.15 (block 17.71 to 18.90), 100 under 4.00 (not a target)
+    delta: worst 2.42, median 2.45, best 2.48 (block 9.68 to 9.91), 100 under 4.00
+    latency128: worst 3.80, median 3.90, best 3.91 (block 15.19 to 15.63), 100 under 4.00
+
+    1,000 draws
+    base: worst 3.74, median 4.17, best 4.40 (block 14.97 to 17.61), 63 under 4.00
+    six: worst 2.95, median 3.08, best 3.16 (block 17.71 to 18.93), 1000 under 4.00 (not a target)
+    delta: worst 2.42, median 2.45, best 2.48 (block 9.67 to 9.92), 1000 under 4.00
+    latency128: worst 3.80, median 3.90, best 3.91 (block 15.19 to 15.64), 1000 under 4.00
+
+The worst draws of the 1,000 (``*.figures``, bytes a cycle per engine and
+cycles from the first AR to the last B)::
+
+    base         seed 834   3.7428   17,510 cycles   (then seed 820, 3.7471; seed 10, 3.7535)
+    six          seed 44    2.9521   14,800 cycles   (seed 94 the same)
+    delta        seed 189   2.4173   27,111 cycles
+    latency128   seed 895   3.7981   17,255 cycles   (several seeds the same)
+
+At 128 cycles the latency is fixed, so a draw moves only the source's word
+offset, the destination's byte lane, the B delays and the ``pclk`` phase,
+and the figures cluster: the worst value recurs on many seeds. With drawn
+latencies the worst went down from 3.75 (16 and 100 draws) to 3.74 (1,000
+draws), so the sample has no firm floor.
+
+Listed figures
+~~~~~~~~~~~~~~
+
+A listed figure has to be one that every draw meets, so the documents list
+the worst of the 1,000 draws rounded down to the next 0.05 below it, and
+``tests/throughput/run.sh`` now fails when any draw of a configuration
+falls under its listed figure (``listed_of`` in the script)::
+
+    configuration   listed   worst of 1,000   margin   block, listed
+    base            3.70     3.74             0.04     14.80
+    latency128      3.75     3.80             0.05     15.00
+    six             2.90     2.95             0.05     17.40
+    delta           2.40     2.42             0.02      9.60
+
+The margin is what covers draws not yet seen; the 1,000 draws are a
+sample of the fabric, not a bound.
+
+The check was seen to fail: a copy of the script with the base's listed
+figure set to 3.80, run on seeds 1 to 20, printed ``base: 2 draws under
+the listed 3.80`` (seeds 10 and 17, 3.75 and 3.80) and ``THROUGHPUT
+FAIL``.

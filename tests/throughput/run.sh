@@ -4,20 +4,23 @@ cd "$(dirname "$0")/../.."
 root=$(pwd)
 
 out=${THROUGHPUT_DIR:-build/throughput}
-draws=${DRAWS:-16}
+draws=${DRAWS:-1000}
 jobs=${JOBS:-4}
 threshold=${THRESHOLD:-4.00}
 configs=${*:-base six delta latency128}
 mkdir -p $out
 
 # CONFIGURATIONS
-# Each configuration names its build, whether the target holds for it, and
-# the plusargs of its workload run. The built block has four engines, so
-# six engines are measured for comparison only.
-declare -A build_of target_of args_of
-build_of[base]=base;  target_of[base]=yes; args_of[base]=""
-build_of[six]=six;    target_of[six]=no;   args_of[six]=""
-build_of[delta]=delta; target_of[delta]=yes; args_of[delta]="+case=delta_asset_full"
+# Each configuration names its build, whether the target holds for it, the
+# plusargs of its workload run and the figure that the documents list for
+# it, in bytes a cycle per engine. The built block has four engines, so six
+# engines are measured for comparison only. A listed figure is the worst
+# draw of 1,000 rounded down to the next 0.05 below it, and every draw must
+# meet it; a configuration with no listed figure is not judged on one.
+declare -A build_of target_of args_of listed_of
+build_of[base]=base;  target_of[base]=yes; args_of[base]="";  listed_of[base]=3.70
+build_of[six]=six;    target_of[six]=no;   args_of[six]="";   listed_of[six]=2.90
+build_of[delta]=delta; target_of[delta]=yes; args_of[delta]="+case=delta_asset_full"; listed_of[delta]=2.40
 
 # latencyN: the base with every read's first beat N cycles after its AR.
 for config in $configs; do
@@ -27,6 +30,7 @@ for config in $configs; do
         args_of[$config]="+read_latency_min=${BASH_REMATCH[1]} +read_latency_max=${BASH_REMATCH[1]}"
     fi
 done
+listed_of[latency128]=3.75
 
 for config in $configs; do
     if [ -z "${build_of[$config]:-}" ]; then
@@ -135,14 +139,17 @@ for config in $configs; do
         status=2
         continue
     fi
-    sort -g -k 3 $figures | awk -v threshold=$threshold -v target=${target_of[$config]} -v config=$config '
-        { value[NR] = $3; block[NR] = $4; if ($3 < threshold) under++ }
+    sort -g -k 3 $figures | awk -v threshold=$threshold -v target=${target_of[$config]} -v config=$config \
+            -v listed=${listed_of[$config]:-none} '
+        { value[NR] = $3; block[NR] = $4; if ($3 < threshold) under++; if (listed != "none" && $3 < listed) short++ }
         END {
             middle = (NR % 2) ? value[(NR + 1) / 2] : (value[NR / 2] + value[NR / 2 + 1]) / 2
             printf "%s: worst %.2f, median %.2f, best %.2f bytes a cycle per engine (block %.2f to %.2f) over %d draws, %d under %.2f%s\n",
                 config, value[1], middle, value[NR], block[1], block[NR], NR, under, threshold,
                 target == "yes" ? "" : " (not a target)"
-            exit (target == "yes" && under > 0) ? 1 : 0
+            if (listed != "none")
+                printf "%s: %d draws under the listed %.2f\n", config, short, listed
+            exit ((target == "yes" && under > 0) || short > 0) ? 1 : 0
         }' || { [ $status -eq 2 ] || status=1; }
 done
 
