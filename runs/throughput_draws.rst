@@ -128,7 +128,18 @@ falls under its listed figure (``listed_of`` in the script)::
 The margin is what covers draws not yet seen; the 1,000 draws are a
 sample of the fabric, not a bound.
 
-The check was seen to fail: a copy of the script with the base's listed
+``tests/throughput/run.sh`` of ``2b6270b`` (1,000 draws by default, with
+the listed figures) then ran on the same RTL and bench, two simulations at
+a time, and gave the 1,000-draw figures above to the digit, with::
+
+    base: 0 draws under the listed 3.70
+    six: 0 draws under the listed 2.90
+    delta: 0 draws under the listed 2.40
+    latency128: 0 draws under the listed 3.75
+    THROUGHPUT FAIL
+
+It fails on the target of 4, which every configuration misses. The check
+was seen to fail: a copy of the script with the base's listed
 figure set to 3.80, run on seeds 1 to 20, printed ``base: 2 draws under
 the listed 3.80`` (seeds 10 and 17, 3.75 and 3.80) and ``THROUGHPUT
 FAIL``.
