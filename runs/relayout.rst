@@ -380,3 +380,51 @@ base's global route was in its repairs (before them, on the global routes:
 in its repairs too; neither had written ``groute.odb``. Both runs were
 ended with the work they were part of, so the next build starts from the
 clock-tree databases if the build cache holds them, else from synthesis.
+
+The base's global route and detailed route
+------------------------------------------
+
+The base's global route did end before the stop, though the record above
+was written while it ran: ``groute.odb`` was written at 17:26 by the
+machine's clock, about 1 h 38 min after the tree stage, and both its
+database and the delta's tree database stayed in the build cache. After
+the repairs on global routes (247 slew and 3 capacitance violations
+repaired with 417 buffers, 309 setup endpoints worked on, 1,218 hold
+buffers and, after the repairs' two balance rounds, 165 more), the
+stage's report (``reports/route_global_timing.txt``)::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow         -17.2       18.6        -53.1          0.0
+    func_fast         230.5       15.0          0.0          0.0
+    shift_slow        180.0       37.6          0.0          0.0
+    shift_fast        537.8       15.0          0.0          0.0
+
+The repairs' first balance round took the branches to -8.1 to +60.7 ps of
+the 438.8 ps target (17 over +50 ps, the latest the drain's reorder slots
+of lane 2 and bank 9's write entry 0), and the second changed nothing.
+The final congestion report names one GCell with an overflow of 1
+(horizontal, at 194.4, 50.2 um); the first global route had none.
+
+With the build cache kept on the next machine, ``make route`` ran from
+that ``groute.odb`` (the stage signatures of the committed flow matched,
+so no earlier stage ran again), alone on the machine but for the
+throughput draws of ``runs/throughput_draws.rst`` (two simulations at a
+time for its first hour and a half), ``ROUTE_THREADS`` 14. The router's
+memory reached 45 to 47 GB in its first two passes, with up to 33 GB in
+the swap file. It ended with no marker and no antenna violation
+(``reports/route_summary.txt``), 2 h 31 min of its own count and 2 h 44
+min for the stage (``logs/route.log``)::
+
+    pass 0   61,197 markers   41 min   47.8 GB peak by its own count
+    pass 1    7,646           61 min
+    pass 2    4,998           32 min
+    pass 3      167           14 min
+    pass 4       13            3 min
+    pass 5        0            4 s
+
+Wire by layer: M2 239,384 um (17%), M3 447,169 um (33%), M4 321,920 um
+(23%), M5 165,920 um (12%), M6 138,970 um (10%), M7 40,862 um (3%), within
+0.3% of the earlier route of the same RTL above. Design area 38,333 um2,
+63% of the core. The finish stage, the Vt rounds, GDS, views and the
+sign-off command follow in ``make -j4 signoff THREADS=10``, beside the
+delta's global route (``make delta-groute THREADS=4``).
