@@ -98,4 +98,4 @@ relayout2_place,4,313.2 x 195.48,placement,-21.0,-49.7,10.7,,,,,base on the RTL 
 relayout2_balance,4,313.2 x 195.48,clock balance on global routes,,,,0,,,,"base, make groute THREADS=11 with the balance rules of cdb5ac2: branches -32.6..+94.4 ps before, -80.0..+80.9, -8.1..+71.5, -8.1..+73.1 and -8.1..+72.2 after rounds 1 to 4 (settled from round 2); free-running aclk registers 400.3..506.3 ps before and 403.0..475.9 after; rounds 3 and 4 still move 8 branches each (runs/relayout.rst)"
 relayout2_delta_balance,4,313.2 x 195.48,clock balance on global routes,,,,,,,,"delta, make delta-groute THREADS=4 with the balance rules of cdb5ac2: branches -36.8..+105.1 ps before, -44.8..+140.0, -30.0..+129.4, -83.0..+66.7 and -11.3..+92.4 after rounds 1 to 4 (not settled); free-running aclk registers 440.6..560.1 ps (119.5 ps alone); global route not ended (runs/relayout.rst)"
 throughput_draws_1000,4,,bench workload over 1000 draws,,,,,,,,"tests/throughput/run.sh DRAWS=1000 on the RTL of ee3b5b4: base worst 3.74 (seed 834, 17,510 cycles), median 4.17, 63 draws under 4; 128-cycle latency worst 3.80; six engines 2.95 (block 17.71); delta 2.42; listed figures 3.70, 3.75, 2.90, 2.40 met on every draw (runs/throughput_draws.rst)"
-relayout2_route,4,313.2,detailed route,,,,,0,,,"make route at 7e821a4 from the base global route of 89d2c62 (-17.2 ps setup SS, TNS -53.1, hold +15.0 FF, branches -8.1..+60.7 ps): 0 markers, 0 antenna, 2 h 31 min router, 14 threads, peak 47.8 GB (runs/relayout.rst)"
+relayout2_route,4,313.2,detailed route,,,,,0,,,"make route at 89d2c62 from the base global route of the same flow (-17.2 ps setup SS, TNS -53.1, hold +15.0 FF, branches -8.1..+60.7 ps): 0 markers, 0 antenna, 2 h 31 min router, 14 threads, peak 47.8 GB (runs/relayout.rst)"
