@@ -428,3 +428,113 @@ Wire by layer: M2 239,384 um (17%), M3 447,169 um (33%), M4 321,920 um
 63% of the core. The finish stage, the Vt rounds, GDS, views and the
 sign-off command follow in ``make -j4 signoff THREADS=10``, beside the
 delta's global route (``make delta-groute THREADS=4``).
+
+Vt rounds and sign-off of the base
+----------------------------------
+
+``make -j4 signoff THREADS=10 SIGNOFF_FLAGS=--record`` at ``fe1ec30`` (stage
+scripts as at ``89d2c62``), with signoff 1.6d, from the routed database
+above; the delta's global route ran beside it on 4 threads. The finish
+stage took 7 minutes and wrote (``reports/final_timing_summary.txt``, the
+flow's two-corner session on its own extraction)::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow         -10.3       13.6        -28.8          0.0
+    func_fast         208.4        2.6          0.0          0.0
+    shift_slow        199.4       29.5          0.0          0.0
+    shift_fast        538.1        4.4          0.0          0.0
+
+with 64 data pins over the 320 ps slew limit at SS in its own report (up
+to 346.8 ps). The Vt rounds (26 minutes, ``reports/vtclose_summary.txt``)::
+
+    round 0 FF: vtclose: 27392 endpoints under the hold guard at FF
+    round 0 SS: vtclose: 17 paths under the setup margin, 1 under the hold target, 159 moves
+    round 0 moves: vtclose: 158 cells setup L to SL
+    round 0 moves: vtclose: 1 cells hold L to R
+    round 1 SS: vtclose: 0 paths under the setup margin, 0 under the hold target, 0 moves
+
+158 of 184,442 cells are SLVT (0.1%) and one is RVT. The stage's report
+on ``vtclose.odb``: +15.5 ps setup at SS and +3.9 ps hold at FF. The GDS
+and the three corners' views followed side by side (done 15 minutes after
+the rounds), then the command ran 1 h 46 min (6,330 s)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 64 s
+    PASS  structure    7 of 7 items passed, 87 s
+    PASS  equiv        6 of 6 items passed, 194 s
+    PASS  bench        16 of 16 items passed, 220 s
+    PASS  coverage     3 of 3 items passed, 242 s
+    PASS  placement    4 of 4 items passed, 328 s
+    PASS  rtl          6 of 6 items passed, 884 s
+    PASS  mutants      2 of 2 items passed, 1200 s
+    PASS  gatesim      24 of 24 items passed, 1262 s
+    PASS  grid         7 of 7 items passed, 2547 s
+    PASS  lvs          7 of 7 items passed, 2629 s
+    PASS  drc          3 of 3 items passed, 2838 s
+    OPEN  electrical   9 of 13 items passed, 2951 s
+    PASS  parasitics   3 of 3 items passed, 2954 s
+    PASS  slack        42 of 42 items passed, 2960 s
+    PASS  corners      11 of 11 items passed, 2960 s
+    PASS  crossings    7 of 7 items passed, 3982 s
+    PASS  exceptions   3 of 3 items passed, 4765 s
+    OPEN  clocks       14 of 16 items passed, 4765 s
+    PASS  constrained  19 of 19 items passed, 4765 s
+    PASS  sdc          23 of 23 items passed, 4766 s
+    PASS  macros       15 of 15 items passed, 4942 s
+    PASS  power        4 of 4 items passed, 5202 s
+    PASS  ir           2 of 2 items passed, 5628 s
+    PASS  routing      5 of 5 items passed, 6330 s
+    PASS  goals        2 of 2 items passed, 0 s
+
+    SIGNOFF OPEN lacewing (not signed off): 26 passed; open: clocks, electrical
+
+Both open groups fail only on items with a pending row:
+
+- clocks: slew at TT, 9 of 32,261 clock pins over 60 ps, the worst
+  131.9 ps at bank 11's write entry 2 register ``data[30]``. Port skew,
+  which failed on the earlier layouts, passes: the command's figure is
+  40.4 ps against 50. Its clock skew figure is 119.5 ps.
+- electrical: data pin slew over 320 ps, 4 pins at SS (up to 346.8 ps at
+  bank 10's port slot 1 ``data[14]`` scan input) and 58 at FF (up to
+  336.3 ps); TT passes. Which drivers and wires these pins hang on has not
+  been read.
+
+Slack passes at every corner: setup +15.5 ps at SS, +160.6 ps at TT and
++208.4 ps at FF; hold +13.6 ps at SS, +16.6 ps at TT and +3.9 ps at FF.
+DRC (0 violations), LVS, routing, the RTL check, gate-level simulation
+(24 of 24), power (175.6 mW) and IR drop (2.04%) pass. ``--record``
+renewed ``runs/signoff.csv``.
+
+.. image:: relayout2_vtclose_density.png
+   :width: 500
+
+The picture is ``make vtclose-image``'s drawing of the hand-off database
+with its placement density.
+
+The delta's global route
+------------------------
+
+``make delta-groute THREADS=4`` ran again from the delta's cached tree
+database beside the base's finish, Vt rounds and sign-off, from 21:44 to
+23:51 by the machine's clock. Its first global route used 33.06% of the
+resources with no overflow (``reports/route_global.txt``). The balance
+rounds on the global routes gave the same offsets as in the record above
+(rounds 1 to 4: -44.8 to +140.0, -30.0 to +129.4, -83.0 to +66.7, -11.3
+to +92.4 ps). After the repairs on global routes, their two balance
+rounds took the branches from -11.7..+92.5 to -11.7..+51.7 and then to
+-11.7..+46.3 ps of the 490.1 ps target, none over +50 ps; the latest are
+bank 7's write entries 1 and 0 (+46.3, +44.2 ps). The free-running
+registers still span 440.6 to 560.1 ps. The stage's report
+(``reports/route_global_timing.txt``)::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow         -34.0       29.3       -268.7          0.0
+    func_fast         198.1      -13.9          0.0        -21.2
+    shift_slow        176.2       29.3          0.0          0.0
+    shift_fast        538.0       15.0          0.0          0.0
+
+So the delta's global routes leave a hold miss at FF (-13.9 ps, TNS
+-21.2 ps) that the base's do not, as well as -34.0 ps of setup at SS. Its
+detailed route, which needs the machine alone for about 2 h 45 min, has
+not run; ``groute.odb`` is in the build cache.

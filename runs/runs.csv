@@ -99,3 +99,5 @@ relayout2_balance,4,313.2 x 195.48,clock balance on global routes,,,,0,,,,"base,
 relayout2_delta_balance,4,313.2 x 195.48,clock balance on global routes,,,,,,,,"delta, make delta-groute THREADS=4 with the balance rules of cdb5ac2: branches -36.8..+105.1 ps before, -44.8..+140.0, -30.0..+129.4, -83.0..+66.7 and -11.3..+92.4 after rounds 1 to 4 (not settled); free-running aclk registers 440.6..560.1 ps (119.5 ps alone); global route not ended (runs/relayout.rst)"
 throughput_draws_1000,4,,bench workload over 1000 draws,,,,,,,,"tests/throughput/run.sh DRAWS=1000 on the RTL of ee3b5b4: base worst 3.74 (seed 834, 17,510 cycles), median 4.17, 63 draws under 4; 128-cycle latency worst 3.80; six engines 2.95 (block 17.71); delta 2.42; listed figures 3.70, 3.75, 2.90, 2.40 met on every draw (runs/throughput_draws.rst)"
 relayout2_route,4,313.2,detailed route,,,,,0,,,"make route at 89d2c62 from the base global route of the same flow (-17.2 ps setup SS, TNS -53.1, hold +15.0 FF, branches -8.1..+60.7 ps): 0 markers, 0 antenna, 2 h 31 min router, 14 threads, peak 47.8 GB (runs/relayout.rst)"
+relayout2_signoff,4,313.2,sign-off,15.5,0,3.9,,0,27606.6,184442,"make -j4 signoff THREADS=10 SIGNOFF_FLAGS=--record at fe1ec30, signoff 1.6d: SIGNOFF OPEN, 26 groups passed, open clocks (9 clock pins over 60 ps at TT, up to 131.9 ps; port skew 40.4 ps passes) and electrical (4 data pins over 320 ps at SS, 58 at FF); Vt rounds 158 cells to SLVT, 1 to RVT; 175.6 mW, IR 2.04% (runs/relayout.rst)"
+relayout2_delta_groute,4,313.2,global route,-34.0,-268.7,-13.9,0,,,,"make delta-groute THREADS=4 from the cached delta tree: 33.06% used, no overflow; branches -11.7..+46.3 ps after the repairs' balance rounds, free-running registers 440.6..560.1 ps; hold -13.9 ps at FF (runs/relayout.rst)"
