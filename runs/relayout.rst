@@ -497,8 +497,16 @@ Both open groups fail only on items with a pending row:
   40.4 ps against 50. Its clock skew figure is 119.5 ps.
 - electrical: data pin slew over 320 ps, 4 pins at SS (up to 346.8 ps at
   bank 10's port slot 1 ``data[14]`` scan input) and 58 at FF (up to
-  336.3 ps); TT passes. Which drivers and wires these pins hang on has not
-  been read.
+  336.3 ps); TT passes. A scratch read of the database (net, driver,
+  sinks and the sinks' bounding box, no timing) for the 20 worst pins of
+  the finish stage's list: the SS pins lie on ``_027265_``, which bank 2's
+  write entry 0 ``data[49]`` scan flip-flop (``SDFHx1``) drives to 2 sinks
+  over a 117.5 um box, reaching bank 10's port slot 1 scan input; and on
+  ``_049687_``, a ``NOR2x1`` driving one sink 75.1 um away. The FF pins
+  lie mostly on three nets of placement repair buffers (``BUFx10``
+  ``place14559``, ``place15131``, ``place13534``), each driving 91 to 114
+  sinks over boxes of 22.5 to 47.5 um. The other 38 FF pins were not
+  read.
 
 Slack passes at every corner: setup +15.5 ps at SS, +160.6 ps at TT and
 +208.4 ps at FF; hold +13.6 ps at SS, +16.6 ps at TT and +3.9 ps at FF.
