@@ -79,19 +79,20 @@ Run                 Corner  ``aclk``         ``pclk``
 ==================  ======  ===============  ===============
 ``cts_balanced``    SS      447.0 to 540.9   101.8 to 112.7
 ``cts_balanced``    TT      337.0 to 420.7   74.0 to 83.8
-routed base         SS      280.0 to 533.4   57.4 to 70.9
-routed base         TT      218.7 to 428.6   45.3 to 57.9
-routed base         FF      180.5 to 370.8   39.0 to 51.3
+routed base         SS      309.3 to 450.1   50.6 to 65.0
+routed base         TT      236.2 to 359.7   39.3 to 50.5
+routed base         FF      196.1 to 310.7   32.9 to 42.7
 ==================  ======  ===============  ===============
 
 ``cts_balanced`` is the tree balanced by delay, at the clock-tree stage on
 estimated wires, read by ``make clock-report`` (``runs/cts_structure.rst``).
 Its mean ``aclk`` arrival is 475.8 ps at SS and 359.4 ps at TT, and its SRAM
 clock pins lie at 463.4 to 492.8 ps at SS. It has not been routed, and FF
-was not measured on it. The routed base's figures are the
-``min_clock_tree_path`` and ``max_clock_tree_path`` of its Liberty views
-(``runs/base_full_pass.rst``), on the earlier tree, whose earliest clock
-pin at its clock-tree stage was bank 9's SRAM at 294.4 ps at SS.
+was not measured on it. The routed base's figures are the rising
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty views
+of the hand-off layout of the current RTL (``runs/relayout.rst``). The
+sign-off command gives that layout a mean ``aclk`` arrival of 374.7 ps at
+SS, 287.2 ps at TT and 238.3 ps at FF, and a clock skew of 119.5 ps.
 
 Port budgets
 ------------
@@ -277,9 +278,9 @@ SDC          SS, TT, FF;      as read by the block's own timing at that corner
   a chip flow reading the netlist needs all three Vt libraries.
 - ``make check-views`` holds each corner's model to the block's own timing
   at 32 ports, checks that each SDC stands alone and that its noted
-  ``aclk`` and ``pclk`` arrivals are those timed at its corner. The layout
-  with the current RTL has not yet been routed, so no views of it exist and
-  none is signed off.
+  ``aclk`` and ``pclk`` arrivals are those timed at its corner. The views
+  of the routed base of the current RTL were written by ``make signoff``
+  (``runs/relayout.rst``); the block is not signed off.
 
 Engines and throughput
 ----------------------
@@ -327,24 +328,23 @@ chunks share a group.
 Not signed off
 --------------
 
-The block is not signed off, and no views of the current RTL exist yet.
-The RTL changed at ``ee3b5b4`` (a job completes only once every R beat of
-its reads has been taken), and both revisions have been laid out again up
-to global route (``runs/relayout.rst``). The last whole sign-off run judged
-the routed base of the earlier RTL (``runs/signoff_leaf_loads.rst``): no
-endpoint failed setup or hold at any corner, and logic check, routing,
-DRC, LVS, power grid and IR drop passed. The rows of ``signoff/pending``:
+The block is not signed off. The base of the current RTL (``ee3b5b4``) is
+routed and was judged by the sign-off command (``runs/relayout.rst``):
+SIGNOFF OPEN, with 26 groups passed. No endpoint fails setup or hold at
+any corner (+15.5 ps setup at SS, +3.9 ps hold at FF), and logic check,
+routing, DRC, LVS, power grid and IR drop pass. The rows of
+``signoff/pending``:
 
-- clocks: 13 clock pins over 60 ps of slew at TT, up to 108.7 ps, and
-  port registers up to 72.0 ps from the mean clock arrival at SS against
-  50 ps, on that layout.
-- electrical: 10 data pins over the 320 ps slew limit at SS, on three long
-  wires from the global route's repair buffers, on that layout.
+- clocks: 9 of 32,261 clock pins over 60 ps of slew at TT, up to
+  131.9 ps. Port registers lie within 50 ps of the mean arrival (40.4 ps).
+- electrical: 4 data pins over the 320 ps slew limit at SS and 58 at FF.
 - clock_report.lacewing.skew and clock_report.lacewing.slew: the project's
-  own clock report on the same layout (153.4 ps of ``aclk`` spread at SS,
-  17 pins over 60 ps at TT).
+  own clock report on the same layout (128.1 ps of ``aclk`` spread at SS,
+  12 pins over 60 ps at TT).
 - Throughput: 3.70 bytes a cycle per engine (14.80 for the block), 3.75
   at 128 cycles of read latency, and 2.40 on delta chunks, each met on
   every one of 1,000 draws, against 4 (``runs/throughput_draws.rst``).
-- The delta revision has not been routed; its utilization is an estimate.
+- The delta revision is through its global route and has not been
+  routed; its utilization is an estimate, and its outline and pin checks
+  against the base have not run.
 - Two mutants survive in the testbench's mutant check (``tb/README.rst``).

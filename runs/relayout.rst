@@ -546,3 +546,27 @@ So the delta's global routes leave a hold miss at FF (-13.9 ps, TNS
 -21.2 ps) that the base's do not, as well as -34.0 ps of setup at SS. Its
 detailed route, which needs the machine alone for about 2 h 45 min, has
 not run; ``groute.odb`` is in the build cache.
+
+The project's own checks in the same ``make signoff``, on ``vtclose.odb``:
+floorplan check 0 failed, 0 open (utilization 54.9%, 158 SLVT cells, 16
+scan chains); ``make scan-shift`` SCAN PASS (16 chains, 2,209 cycles);
+``make fourstate`` FOURSTATE PASS; ``make clock-report`` open on its
+pending rows (128.1 ps ``aclk`` spread at SS, 365.8 to 493.9 ps; 12 clock
+pins over 60 ps at TT, up to 131.9 ps). ``make check-views`` FAILED at
+every corner, on the functional SDC's clock arrival notes only; every
+model figure at the 32 ports passed::
+
+    FAIL SDC func holds a aclk arrival of 374.7 ps, timed 355.2 ps at SS
+    FAIL SDC func holds a pclk arrival of 78.1 ps, timed 56.3 ps at SS
+    FAIL SDC func holds a aclk arrival of 287.2 ps, timed 274.3 ps at TT
+    FAIL SDC func holds a pclk arrival of 57.5 ps, timed 43.8 ps at TT
+    FAIL SDC func holds a aclk arrival of 238.3 ps, timed 229.5 ps at FF
+    FAIL SDC func holds a pclk arrival of 46.4 ps, timed 37.2 ps at FF
+
+The written arrivals equal the sign-off command's mean arrivals at each
+corner (374.7, 287.2 and 238.3 ps for ``aclk``). The check times its
+arrival in a session that reads the constraints without the ports'
+driving cells (as the timing model is written), so by reasoning its
+figure leaves out the driver at the clock ports, which would explain a
+gap growing from FF to SS. That cause has not been proved by a run, and
+the check has not been mended; the miss stays listed.

@@ -101,3 +101,4 @@ throughput_draws_1000,4,,bench workload over 1000 draws,,,,,,,,"tests/throughput
 relayout2_route,4,313.2,detailed route,,,,,0,,,"make route at 89d2c62 from the base global route of the same flow (-17.2 ps setup SS, TNS -53.1, hold +15.0 FF, branches -8.1..+60.7 ps): 0 markers, 0 antenna, 2 h 31 min router, 14 threads, peak 47.8 GB (runs/relayout.rst)"
 relayout2_signoff,4,313.2,sign-off,15.5,0,3.9,,0,27606.6,184442,"make -j4 signoff THREADS=10 SIGNOFF_FLAGS=--record at fe1ec30, signoff 1.6d: SIGNOFF OPEN, 26 groups passed, open clocks (9 clock pins over 60 ps at TT, up to 131.9 ps; port skew 40.4 ps passes) and electrical (4 data pins over 320 ps at SS, 58 at FF); Vt rounds 158 cells to SLVT, 1 to RVT; 175.6 mW, IR 2.04% (runs/relayout.rst)"
 relayout2_delta_groute,4,313.2,global route,-34.0,-268.7,-13.9,0,,,,"make delta-groute THREADS=4 from the cached delta tree: 33.06% used, no overflow; branches -11.7..+46.3 ps after the repairs' balance rounds, free-running registers 440.6..560.1 ps; hold -13.9 ps at FF (runs/relayout.rst)"
+relayout2_own_checks,4,313.2,own checks,,,,,,,,"in make signoff at fe1ec30 on vtclose.odb: floorplan 0 failed; scan-shift PASS; fourstate PASS; clock-report open (128.1 ps aclk spread SS, 12 pins over 60 ps TT); check-views FAIL at SS, TT, FF on the func SDC arrival notes only (written 374.7 vs check 355.2 ps aclk SS) (runs/relayout.rst)"
