@@ -566,7 +566,10 @@ model figure at the 32 ports passed::
 The written arrivals equal the sign-off command's mean arrivals at each
 corner (374.7, 287.2 and 238.3 ps for ``aclk``). The check times its
 arrival in a session that reads the constraints without the ports'
-driving cells (as the timing model is written), so by reasoning its
-figure leaves out the driver at the clock ports, which would explain a
-gap growing from FF to SS. That cause has not been proved by a run, and
-the check has not been mended; the miss stays listed.
+driving cells (as the timing model is written), so its figure leaves out
+the driver at the clock ports. A scratch session at TT on the same
+database and SPEF, with the functional constraints read whole (driving
+cells in), gave mean arrivals of 287.16 ps for ``aclk`` and 57.51 ps for
+``pclk``, the written 287.2 and 57.5 ps. So the SDC files are right and
+the check's measure is wrong; the check has not been mended, and the miss
+stays listed.
