@@ -21,6 +21,8 @@ declare -A build_of target_of args_of listed_of
 build_of[base]=base;  target_of[base]=yes; args_of[base]="";  listed_of[base]=3.70
 build_of[six]=six;    target_of[six]=no;   args_of[six]="";   listed_of[six]=2.90
 build_of[delta]=delta; target_of[delta]=yes; args_of[delta]="+case=delta_asset_full"; listed_of[delta]=2.40
+# Of the latencyN configurations below, only 128 cycles has a listed figure.
+listed_of[latency128]=3.75
 
 # latencyN: the base with every read's first beat N cycles after its AR.
 for config in $configs; do
@@ -30,7 +32,6 @@ for config in $configs; do
         args_of[$config]="+read_latency_min=${BASH_REMATCH[1]} +read_latency_max=${BASH_REMATCH[1]}"
     fi
 done
-listed_of[latency128]=3.75
 
 for config in $configs; do
     if [ -z "${build_of[$config]:-}" ]; then
