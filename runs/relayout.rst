@@ -573,3 +573,38 @@ cells in), gave mean arrivals of 287.16 ps for ``aclk`` and 57.51 ps for
 ``pclk``, the written 287.2 and 57.5 ps. So the SDC files are right and
 the check's measure is wrong; the check has not been mended, and the miss
 stays listed.
+
+The views check's arrival measure mended
+----------------------------------------
+
+``scripts/check_views.tcl`` now times the model's figures in a mode of its
+own (``model``, the functional constraints without the ports' driving
+cells and with the derates removed, as ``flow/views.tcl`` writes the
+model) and, after every other measure, reads the functional constraints
+in full into a second mode (``arrivals``) of the same session, where it
+takes the mean ``aclk`` and ``pclk`` arrivals that the hand-off SDC notes
+must equal. A first try that read the second mode beside the check's
+default mode ended in a segmentation fault of the session; with both
+modes named, as in ``flow/views.tcl``, it runs.
+
+``tests/views/run.sh`` (``THREADS=3``) on the base views of ``make
+signoff`` at fe1ec30: the spoiled copy now also carries an ``aclk``
+arrival note 20 ps late in the functional SDC, and the check failed on
+it::
+
+    FAIL SDC func holds a aclk arrival of 394.7 ps, timed 374.7 ps at SS
+    FAIL SDC func does not stand alone: invalid command name "source"
+    FAIL SDC shift holds the clock arrivals of another corner than SS (0 of 2 notes)
+
+with ``rd_axi_rvalid`` a miss at 5.00 ps, and passed on the views
+themselves (VIEWS TEST PASS). ``make check-views`` on the same views and
+``vtclose.odb`` then passed at every corner, every model figure at the 32
+ports within its tolerance as before::
+
+    SDC func: aclk arrival 374.7 ps, timed 374.7 ps at SS
+    SDC func: pclk arrival 78.1 ps, timed 78.1 ps at SS
+    SDC func: aclk arrival 287.2 ps, timed 287.2 ps at TT
+    SDC func: pclk arrival 57.5 ps, timed 57.5 ps at TT
+    SDC func: aclk arrival 238.3 ps, timed 238.3 ps at FF
+    SDC func: pclk arrival 46.4 ps, timed 46.4 ps at FF
+    check-views: PASS

@@ -102,3 +102,4 @@ relayout2_route,4,313.2,detailed route,,,,,0,,,"make route at 89d2c62 from the b
 relayout2_signoff,4,313.2,sign-off,15.5,0,3.9,,0,27606.6,184442,"make -j4 signoff THREADS=10 SIGNOFF_FLAGS=--record at fe1ec30, signoff 1.6d: SIGNOFF OPEN, 26 groups passed, open clocks (9 clock pins over 60 ps at TT, up to 131.9 ps; port skew 40.4 ps passes) and electrical (4 data pins over 320 ps at SS, 58 at FF); Vt rounds 158 cells to SLVT, 1 to RVT; 175.6 mW, IR 2.04% (runs/relayout.rst)"
 relayout2_delta_groute,4,313.2,global route,-34.0,-268.7,-13.9,0,,,,"make delta-groute THREADS=4 from the cached delta tree: 33.06% used, no overflow; branches -11.7..+46.3 ps after the repairs' balance rounds, free-running registers 440.6..560.1 ps; hold -13.9 ps at FF (runs/relayout.rst)"
 relayout2_own_checks,4,313.2,own checks,,,,,,,,"in make signoff at fe1ec30 on vtclose.odb: floorplan 0 failed; scan-shift PASS; fourstate PASS; clock-report open (128.1 ps aclk spread SS, 12 pins over 60 ps TT); check-views FAIL at SS, TT, FF on the func SDC arrival notes only (written 374.7 vs check 355.2 ps aclk SS) (runs/relayout.rst)"
+relayout2_check_views,4,313.2,own checks,,,,,,,,"make check-views THREADS=3 with the arrival measure in a mode of its own, on the base views of make signoff at fe1ec30: PASS at SS, TT and FF (aclk 374.7/287.2/238.3 ps written and timed); tests/views/run.sh fails the spoiled copy (late aclk note, source line, other corner) and passes the views (runs/relayout.rst)"

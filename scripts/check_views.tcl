@@ -199,26 +199,27 @@ if {[info exists ::env(THREADS)]} {
 }
 source flow/vt.tcl
 source flow/vtclose_cells.tcl
+source flow/scenes.tcl
 read_corner_libraries $corner
 read_rvt_libraries $corner
+set library_names [lmap library [get_libs *] {get_name $library}]
 read_db $db
-set ::clock_tree_built 1
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
-read_sdc constraints/lacewing_func.sdc
-rename set_driving_cell {}
-rename set_driving_cell_kept set_driving_cell
 if {![file exists $spef]} {
     fail "no parasitics $spef"
     finish
 }
-read_spef $spef
+# The model's timing is a mode of its own, as flow/views.tcl builds it, so
+# that the arrivals below can be timed in a second mode of the same session.
+set_mode model
+define_scene model -mode model -liberty $library_names
+set ::clock_tree_built 1
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+read_scene_sdc model constraints/lacewing_func.sdc
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+read_spef -corner model $spef
 
-# Clock arrivals as the hand-off SDC of this corner counts them, derates in.
-set sdc_arrivals {}
-foreach clock {aclk pclk} {
-    dict set sdc_arrivals $clock [mean_clock_arrival $clock]
-}
 unset_timing_derate
 
 foreach clock {aclk pclk} {
@@ -383,6 +384,24 @@ foreach {port direction} [array get misses] {
     } else {
         report_checks -to [get_ports $port] -format full_clock_expanded -fields {cap slew}
     }
+}
+
+# CLOCK ARRIVALS OF THE HAND-OFF SDC
+# The hand-off SDC counts its port delays from the mean clock arrival that
+# the block's own functional constraints give: driving cells and derates
+# in, as flow/views.tcl times them. The model's timing above has neither,
+# and OpenSTA has no command that takes a driving cell off again, so the
+# constraints are read in full into a mode of their own, after every other
+# measure here, and the arrivals are taken there. Measured in the model's
+# timing instead, without the clock ports' drivers, they came out 8.8 to
+# 19.5 ps early at each corner and failed views whose notes were right.
+set_mode arrivals
+define_scene arrivals -mode arrivals -liberty $library_names
+read_scene_sdc arrivals constraints/lacewing_func.sdc
+read_spef -corner arrivals $spef
+set sdc_arrivals {}
+foreach clock {aclk pclk} {
+    dict set sdc_arrivals $clock [mean_clock_arrival $clock arrivals]
 }
 
 # HAND-OFF SDC

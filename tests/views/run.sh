@@ -33,10 +33,18 @@ if [ "$lines" -ne 2 ]; then
 fi
 
 # SDC
-# The functional file gets a source line, and the shift file the arrival
-# notes of another corner.
+# The functional file gets a source line and an aclk arrival note 20 ps
+# later than the one written, and the shift file the arrival notes of
+# another corner.
 rm $copy/lacewing_func_SS.sdc
-{ echo "source /opt/signoff/sdc.tcl"; cat $views/lacewing_func_SS.sdc; } > $copy/lacewing_func_SS.sdc
+{ echo "source /opt/signoff/sdc.tcl"; awk '
+    /^# aclk: mean arrival at the registers [0-9.]+ ps at SS$/ {
+        sub(/[0-9.]+ ps/, sprintf("%.1f ps", $8 + 20.0))
+        changed++
+    }
+    { print }
+    END { if (changed != 1) exit 1 }
+' $views/lacewing_func_SS.sdc; } > $copy/lacewing_func_SS.sdc || { echo "VIEWS TEST FAIL: no aclk arrival note in the functional SDC"; exit 1; }
 rm $copy/lacewing_shift_SS.sdc
 sed -E 's/^(# [a-z]+: mean arrival at the registers [0-9.]+ ps at) SS$/\1 TT/' $views/lacewing_shift_SS.sdc > $copy/lacewing_shift_SS.sdc
 if cmp -s $views/lacewing_shift_SS.sdc $copy/lacewing_shift_SS.sdc; then
@@ -53,6 +61,7 @@ grep -E "rd_axi_rvalid|SDC func|SDC shift|check-views" $build/logs/views_test_sp
 grep -qE "^SS rd_axi_rvalid .* MISS$" $build/logs/views_test_spoiled.log || { echo "VIEWS TEST FAIL: no miss on rd_axi_rvalid"; status=1; }
 grep -q "^FAIL SDC func does not stand alone" $build/logs/views_test_spoiled.log || { echo "VIEWS TEST FAIL: the source line passed"; status=1; }
 grep -q "^FAIL SDC shift holds the clock arrivals of another corner" $build/logs/views_test_spoiled.log || { echo "VIEWS TEST FAIL: the other corner's arrivals passed"; status=1; }
+grep -q "^FAIL SDC func holds a aclk arrival" $build/logs/views_test_spoiled.log || { echo "VIEWS TEST FAIL: the late aclk arrival note passed"; status=1; }
 
 # The views themselves may miss on other ports, so only the spoiled arc and
 # SDC are held to a pass here, and the check's own verdict is shown.
@@ -61,6 +70,7 @@ grep -E "rd_axi_rvalid|SDC func|SDC shift|check-views" $build/logs/views_test.lo
 grep -qE "^SS rd_axi_rvalid .* ok$" $build/logs/views_test.log || { echo "VIEWS TEST FAIL: rd_axi_rvalid missed on the views"; status=1; }
 grep -q "^SDC func: stands alone" $build/logs/views_test.log || { echo "VIEWS TEST FAIL: the functional SDC failed on the views"; status=1; }
 grep -q "^SDC func: aclk arrival" $build/logs/views_test.log || { echo "VIEWS TEST FAIL: the functional SDC's aclk arrival was not matched"; status=1; }
+grep -q "^SDC func: pclk arrival" $build/logs/views_test.log || { echo "VIEWS TEST FAIL: the functional SDC's pclk arrival was not matched"; status=1; }
 
 if [ $status -eq 0 ]; then
     echo "VIEWS TEST PASS"
