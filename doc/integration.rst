@@ -45,8 +45,8 @@ north in the order given. The south pins run from west to east. Within each
 group the pins are sorted by name, so the order does not depend on the
 netlist. ``flow/floorplan.tcl`` places them the same way for both revisions,
 and the delta's sign-off configuration holds its ports, pins, pin order and
-outline to the base layout. That check has not run yet, because the delta
-has not been routed.
+outline to the base layout. On the routed delta that check passed (sign-off
+``frozen``, 4 of 4, ``runs/relayout.rst``).
 
 Clocks
 ------
@@ -344,7 +344,12 @@ routing, DRC, LVS, power grid and IR drop pass. The rows of
 - Throughput: 3.70 bytes a cycle per engine (14.80 for the block), 3.75
   at 128 cycles of read latency, and 2.40 on delta chunks, each met on
   every one of 1,000 draws, against 4 (``runs/throughput_draws.rst``).
-- The delta revision is through its global route and has not been
-  routed; its utilization is an estimate, and its outline and pin checks
-  against the base have not run.
+- The delta revision is routed and after the Vt rounds, and its
+  sign-off ended SIGNOFF FAIL (``runs/relayout.rst``): its outline, pins
+  and pin order equal the base's, setup passes (+11.9 ps at SS), but one
+  endpoint misses hold at FF by 5.3 ps, the ``aclk`` port skew is 62.6 ps
+  at SS against 50, 7 clock pins exceed 60 ps at TT, 6 data pins at SS
+  and 11 at FF exceed the slew limit, and its coverage, mutants, power
+  and IR drop are not measured because its workload run fails on
+  throughput. Its views pass ``make check-views`` at every corner.
 - Two mutants survive in the testbench's mutant check (``tb/README.rst``).

@@ -608,3 +608,137 @@ ports within its tolerance as before::
     SDC func: aclk arrival 238.3 ps, timed 238.3 ps at FF
     SDC func: pclk arrival 46.4 ps, timed 46.4 ps at FF
     check-views: PASS
+
+The delta's detailed route, Vt rounds and own checks
+----------------------------------------------------
+
+``make delta-route`` ran alone on the machine from the cached global-route
+database, from 03:25 to 05:45 by the machine's clock (flow of 981327e;
+the stage scripts are those of the global route above). The router took
+2 h 12 min on 14 threads, peak 47.8 GB by its own count with up to 32 GB
+of swap in use, and ended with 0 markers and 0 antenna violations
+(``reports/route_summary.txt``). Markers by pass::
+
+    pass 0   66,367
+    pass 1    8,731
+    pass 2    6,319
+    pass 3      197
+    pass 4       12
+    pass 5        5
+    passes 6, 7   1
+    pass 8        0
+
+The finish stage's extracted timing in the flow's two-corner session
+(``reports/final_timing_summary.txt``)::
+
+    scene             setup       hold    setup_tns     hold_tns
+    func_slow         -67.1       17.6      -4207.0          0.0
+    func_fast         164.5      -21.7          0.0       -847.2
+    shift_slow        194.3       21.9          0.0          0.0
+    shift_fast        544.2        1.9          0.0          0.0
+
+The setup misses lie on the write unit's registers behind the write
+channel's ready inputs (``wr_axi_wready`` to ``placement.write.w_data``,
+``w_strb`` and ``aw_address``, 7 levels). The Vt rounds (``flow/vtclose.sh``,
+one corner a session) moved 348 cells from LVT to SLVT for setup and 19
+to RVT for hold in rounds 0 and 1; round 2 found no path under the setup
+margin at SS and one under the hold target at FF, and made no move
+(``reports/vtclose_summary.txt``). The flow's two-corner report of the
+result still reads -25.7 ps setup at SS (TNS -737.8) and -19.4 ps hold at
+FF (TNS -824.8) (``reports/vtclose_timing_summary.txt``); for the base the
+same report equalled the sign-off command's slack, and the two readings
+of the delta were not reconciled here. The worst setup path there starts
+at ``wr_axi_wready`` through a 122 ps hold buffer (HB4xp67) and a
+placement buffer driving 63 loads; its input delay counts from a
+reference register clocked at 496.7 ps at SS.
+
+Layout picture: ``runs/relayout2_delta_vtclose_density.png``.
+
+The project's own checks on the delta's ``vtclose.odb``, run beside the
+sign-off command with the commands of ``make delta-signoff`` (3 threads
+each):
+
+- floorplan check (at 56%): 0 failed, 0 open; utilization 57.7% (cells
+  29,267 um2 of a 61,224 um2 core), 348 SLVT cells (0.2%), 32,710 scan
+  flip-flops all on a chain, signals on M1 to M7. (A first call made
+  outside ``make`` stopped on a missing setting, ``MACRO_HALO``, and was
+  run again through ``make``, which exports the flow settings.)
+- ``make scan-shift``: SCAN PASS, 16 chains, 2,240 cycles.
+- ``make fourstate``: FOURSTATE PASS.
+- ``make clock-report``: 0 failed, 1 open at SS and at TT, on the rows of
+  ``signoff/pending``: an ``aclk`` spread of 120.9 ps at SS (390.9 to
+  511.8 ps, mean 442.4 ps; latest sink the input unit's engine 0 staging
+  register ``out_valid``) and 12 clock pins over 60 ps at TT, up to
+  123.7 ps, on ``delaynet_7_aclk`` to bank 10's write-entry and slot
+  gates (9 pins over 88.0 um), ``clknet_2_0_0_aclk`` to engine 1's data
+  gate (8 pins over 124.5 um) and leaf nets of 57.7 to 74.8 um.
+- ``make check-views`` (with the arrival measure above): PASS at SS, TT
+  and FF; the written ``aclk`` arrivals (410.7 ps at SS, 312.8 ps at TT,
+  258.2 ps at FF) equal those timed.
+
+Sign-off of the routed delta
+----------------------------
+
+``signoff run signoff/lacewing_delta.toml -j 11 --record --out
+build/signoff-lacewing-delta`` (signoff 1.6d) on the delta's
+``vtclose.odb`` and GDS, linked as ``handoff.odb`` and ``handoff.gds``
+as ``make delta-signoff`` links them, from 07:13 to 08:44 by the
+machine's clock. The own checks above ran beside it instead of after it.
+Verdict::
+
+    SIGNOFF FAIL lacewing_delta (not signed off): 19 passed; failed:
+    coverage, mutants, gatesim, power, ir, slack, clocks, electrical;
+    open: bench, goals; not applicable: antenna, rebuilt, levels, faults,
+    record
+
+Passed: lock, design, size, structure, equiv, frozen (4 of 4: ports,
+pins, pin order and outline equal the base's hand-off layout), rtl, lvs,
+drc, crossings, grid, placement, parasitics, corners, macros,
+exceptions, constrained, sdc, routing. Slack: setup +11.9 ps at SS
+(+161.6 ps at TT, +223.9 ps at FF); hold +19.8 ps at SS and +15.2 ps at
+TT, and at FF::
+
+    fail hold/func/FF: -0.005333 ns (at least 0),
+      window.bank[9].port.write_entry[0].data[38]$_DFF_P_/QN to
+      window.bank[9].sram.macro/wd_in[38]; 1 of 67045 endpoints miss
+
+The Vt rounds' last table (``vtclose/round2_FF.tsv``) lists the path's
+cells (``place10450``, ``_309413_``, ``_309412_`` and the register) with
+5.4 to 26.4 ps of setup slack at SS on their slowest paths, all under the
+50 ps guard (``VT_SETUP_GUARD``), so the rounds made no move on it.
+
+Clocks::
+
+    fail port_skew/func/SS/aclk: 0.062586 ns (at most 0.05),
+      window.bank[1].port.write_entry[0].pending$_SDFFE_PP0P_/CLK at 0.4733,
+      mean 0.4107; 4 of 668 port registers over
+    fail port_skew/func/TT/aclk: 0.056209 ns; 2 of 668 port registers over
+    fail port_skew/func/FF/aclk: 0.053294 ns; 2 of 668 port registers over
+    fail slew/func/TT: 83.046 ps (at most 60),
+      window.bank[10].port.slot[1].data[63]$_DFF_P_/CLK; 7 of 32719 pins over
+
+Electrical::
+
+    fail slew/func/SS: 6 pins over; worst _186385_/A 0.3708 ns (at most 0.32),
+      engine[1].copy_engine.reader.slot_data[1][58]$_DFFE_PP_/SI 0.3632 ns
+    fail slew/func/FF: 11 pins over; worst _305803_/A2 0.3236 ns (at most 0.32)
+
+The nets of these pins were not read on this layout.
+
+The workload run on delta chunks (``test=workload,case=delta_asset_full``)
+fails the bench on its throughput figure, 2.47 bytes a cycle per engine
+against 4, as recorded in ``runs/delta_execute.rst``. That run is on the
+pending list for the bench; coverage and the mutant draw need every run to
+pass, and power and IR drop take their activity from it, so all four
+stopped with an error and measured nothing, and the run failed on both
+gate-level netlists (22 of 24 gate-level runs pass). The goal on
+``bench_engine_bytes_per_cycle`` has no figure for the same reason.
+
+The run read ``signoff/pending`` before its rows for the delta's hold,
+clock, electrical, coverage, mutants, power, IR and gate-level misses
+existed. A later ``signoff run signoff/lacewing_delta.toml -j 2 --only
+coverage,mutants`` with those rows reported both groups OPEN; the other
+groups were not run again with the rows, so whether the full command now
+ends SIGNOFF OPEN has not been seen. Figures: ``runs/signoff.csv``
+(``lacewing_delta`` rows: cell area 29,027.9 um2, 190,181 synthesized
+cells, wire 1.43 m, setup +11.9 ps, hold -5.3 ps).
