@@ -736,9 +736,13 @@ gate-level netlists (22 of 24 gate-level runs pass). The goal on
 
 The run read ``signoff/pending`` before its rows for the delta's hold,
 clock, electrical, coverage, mutants, power, IR and gate-level misses
-existed. A later ``signoff run signoff/lacewing_delta.toml -j 2 --only
-coverage,mutants`` with those rows reported both groups OPEN; the other
-groups were not run again with the rows, so whether the full command now
-ends SIGNOFF OPEN has not been seen. Figures: ``runs/signoff.csv``
+existed. Later runs with those rows: ``signoff run
+signoff/lacewing_delta.toml -j 2 --only coverage,mutants`` reported both
+groups OPEN, and ``-j 12 --only bench,gatesim,power,ir,goals`` reported
+bench, gatesim, power and IR OPEN and goals ERROR (0 of 3: with the other
+groups left out, the size and area figures that its other two goals read
+were not measured; in the full run goals was OPEN, 1 of 3 passed). Slack,
+clocks and electrical were not run again with the rows, so whether the
+full command now ends SIGNOFF OPEN has not been seen. Figures: ``runs/signoff.csv``
 (``lacewing_delta`` rows: cell area 29,027.9 um2, 190,181 synthesized
 cells, wire 1.43 m, setup +11.9 ps, hold -5.3 ps).
