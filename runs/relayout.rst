@@ -740,8 +740,9 @@ existed. Later runs with those rows: ``signoff run
 signoff/lacewing_delta.toml -j 2 --only coverage,mutants`` reported both
 groups OPEN, and ``-j 12 --only bench,gatesim,power,ir,goals`` reported
 bench, gatesim, power and IR OPEN and goals ERROR (0 of 3: with the other
-groups left out, the size and area figures that its other two goals read
-were not measured; in the full run goals was OPEN, 1 of 3 passed). Slack,
+groups left out, ``die_area_um2`` was not measured, and the two goals on
+the bench figure were marked open; in the full run goals was OPEN, 1 of 3
+passed). Slack,
 clocks and electrical were not run again with the rows, so whether the
 full command now ends SIGNOFF OPEN has not been seen. Figures: ``runs/signoff.csv``
 (``lacewing_delta`` rows: cell area 29,027.9 um2, 190,181 synthesized
