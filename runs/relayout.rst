@@ -683,7 +683,8 @@ Sign-off of the routed delta
 build/signoff-lacewing-delta`` (signoff 1.6d) on the delta's
 ``vtclose.odb`` and GDS, linked as ``handoff.odb`` and ``handoff.gds``
 as ``make delta-signoff`` links them, from 07:13 to 08:44 by the
-machine's clock. The own checks above ran beside it instead of after it.
+machine's clock, on a checkout at 0745311 (the finish, Vt rounds, GDS
+and views ran there too; their stage scripts are those of 981327e). The own checks above ran beside it instead of after it.
 Verdict::
 
     SIGNOFF FAIL lacewing_delta (not signed off): 19 passed; failed:

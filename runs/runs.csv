@@ -103,6 +103,6 @@ relayout2_signoff,4,313.2,sign-off,15.5,0,3.9,,0,27606.6,184442,"make -j4 signof
 relayout2_delta_groute,4,313.2,global route,-34.0,-268.7,-13.9,0,,,,"make delta-groute THREADS=4 from the cached delta tree: 33.06% used, no overflow; branches -11.7..+46.3 ps after the repairs' balance rounds, free-running registers 440.6..560.1 ps; hold -13.9 ps at FF (runs/relayout.rst)"
 relayout2_own_checks,4,313.2,own checks,,,,,,,,"in make signoff at fe1ec30 on vtclose.odb: floorplan 0 failed; scan-shift PASS; fourstate PASS; clock-report open (128.1 ps aclk spread SS, 12 pins over 60 ps TT); check-views FAIL at SS, TT, FF on the func SDC arrival notes only (written 374.7 vs check 355.2 ps aclk SS) (runs/relayout.rst)"
 relayout2_check_views,4,313.2,own checks,,,,,,,,"make check-views THREADS=3 with the arrival measure in a mode of its own, on the base views of make signoff at fe1ec30: PASS at SS, TT and FF (aclk 374.7/287.2/238.3 ps written and timed); tests/views/run.sh fails the spoiled copy (late aclk note, source line, other corner) and passes the views (runs/relayout.rst)"
-relayout2_delta_route,4,313.2,detailed route,,,,,0,,,"make delta-route from the delta global route (-34.0 ps setup SS, -13.9 ps hold FF): 0 markers, 0 antenna, 2 h 12 min router, 14 threads, peak 47.8 GB; finish -67.1 ps setup SS, -21.7 ps hold FF (flow's report) (runs/relayout.rst)"
-relayout2_delta_signoff,4,313.2,sign-off,11.9,0,-5.3,,0,29027.9,196130,"signoff run signoff/lacewing_delta.toml -j 11 --record on vtclose.odb after Vt rounds (348 SLVT, 19 RVT), signoff 1.6d: SIGNOFF FAIL, 19 groups pass incl. frozen, DRC, LVS, rtl; hold -5.3 ps FF on 1 endpoint, port skew 62.6 ps SS, 7 clock pins over 60 ps TT, 6/11 data pins over 320 ps SS/FF; coverage, mutants, power, IR unmeasured as the delta workload run fails throughput (2.47); rows added to signoff/pending after the run (runs/relayout.rst)"
+relayout2_delta_route,4,313.2,detailed route,,,,,0,,,"make delta-route at 981327e from the delta global route (-34.0 ps setup SS, -13.9 ps hold FF): 0 markers, 0 antenna, 2 h 12 min router, 14 threads, peak 47.8 GB; finish -67.1 ps setup SS, -21.7 ps hold FF (flow's report) (runs/relayout.rst)"
+relayout2_delta_signoff,4,313.2,sign-off,11.9,0,-5.3,,0,29027.9,196130,"signoff run signoff/lacewing_delta.toml -j 11 --record at 0745311 on vtclose.odb after Vt rounds (348 SLVT, 19 RVT), signoff 1.6d: SIGNOFF FAIL, 19 groups pass incl. frozen, DRC, LVS, rtl; hold -5.3 ps FF on 1 endpoint, port skew 62.6 ps SS, 7 clock pins over 60 ps TT, 6/11 data pins over 320 ps SS/FF; coverage, mutants, power, IR unmeasured as the delta workload run fails throughput (2.47); rows added to signoff/pending after the run (runs/relayout.rst)"
 relayout2_delta_own_checks,4,313.2,own checks,,,,,,,,"beside the delta sign-off on vtclose.odb: floorplan 0 failed (57.7%); scan-shift PASS; fourstate PASS; clock-report open (120.9 ps aclk spread SS, 12 pins over 60 ps TT); check-views PASS at SS, TT, FF (runs/relayout.rst)"
