@@ -11,25 +11,30 @@ configs=${*:-base six delta latency128}
 mkdir -p $out
 
 # CONFIGURATIONS
-# Each configuration names its build, whether the target holds for it, the
-# plusargs of its workload run and the figure that the documents list for
-# it, in bytes a cycle per engine. The built block has four engines, so six
-# engines are measured for comparison only. A listed figure is the worst
-# draw of 1,000 rounded down to the next 0.05 below it, and every draw must
-# meet it; a configuration with no listed figure is not judged on one.
-declare -A build_of target_of args_of listed_of
-build_of[base]=base;  target_of[base]=yes; args_of[base]="";  listed_of[base]=3.70
-build_of[six]=six;    target_of[six]=no;   args_of[six]="";   listed_of[six]=2.90
-build_of[delta]=delta; target_of[delta]=yes; args_of[delta]="+case=delta_asset_full"; listed_of[delta]=2.40
-# Of the latencyN configurations below, only 128 cycles has a listed figure.
-listed_of[latency128]=3.75
+# Each configuration names its build, whether the target holds for it and
+# the plusargs of its workload run. A listed figure is the worst draw of
+# 1,000 rounded down to the next 0.05 below it, in bytes a cycle per engine,
+# and every draw must meet it. The bench holds the listed figures of its
+# cases for the four built engines (asset and delta_asset_full) and fails a
+# run below them. The other configurations give theirs with +listed, and
+# +listed=0 judges none. Six engines are measured for comparison only.
+declare -A build_of target_of args_of
+build_of[base]=base;  target_of[base]=yes; args_of[base]=""
+build_of[six]=six;    target_of[six]=no;   args_of[six]="+listed=2.90"
+build_of[delta]=delta; target_of[delta]=yes; args_of[delta]="+case=delta_asset_full"
 
-# latencyN: the base with every read's first beat N cycles after its AR.
+# latencyN: the base with every read's first beat N cycles after its AR
 for config in $configs; do
     if [[ $config =~ ^latency([0-9]+)$ ]]; then
+        latency=${BASH_REMATCH[1]}
         build_of[$config]=base
         target_of[$config]=yes
-        args_of[$config]="+read_latency_min=${BASH_REMATCH[1]} +read_latency_max=${BASH_REMATCH[1]}"
+        args_of[$config]="+read_latency_min=$latency +read_latency_max=$latency"
+        if [ "$latency" -eq 128 ]; then
+            args_of[$config]+=" +listed=3.75"
+        else
+            args_of[$config]+=" +listed=0"
+        fi
     fi
 done
 
@@ -94,8 +99,9 @@ for config in $configs; do
 done
 
 # DRAWS
-# Each draw is one seed. The run prints its figure before its own check of
-# 4 bytes a cycle, so a run that fails only that check still gives a figure.
+# Each draw is one seed. The run prints its figure and listed figure before
+# its check of the listed figure, so a run that fails only that check still
+# gives a figure.
 for config in $configs; do
     for seed in $(seq 1 $draws); do
         echo "$config $seed $out/${build_of[$config]}/obj/bench +verilator+seed+1 +test=workload +seed=$seed ${args_of[$config]} +period_ns=1"
@@ -107,8 +113,9 @@ while read -r config seed command; do
 done < $out/draws.txt | xargs -P $jobs -I {} bash -c {}
 
 # FIGURES
-# A draw counts only with one workload line, matching FIGURE lines and a
-# last bench line that passes or fails on the throughput check alone.
+# A draw counts only with one workload line, one listed line, matching
+# FIGURE lines and a last bench line that passes or fails on the listed
+# figure alone.
 status=0
 for config in $configs; do
     figures=$out/$config.figures
@@ -118,17 +125,18 @@ for config in $configs; do
         if ! awk -v seed=$seed -v config=$config '
             /^[a-z_]+ workload: [0-9]+ bytes acknowledged in [0-9]+ cycles with [0-9] engines$/ {
                 bytes = $3; cycles = $7; engines = $10; workload++ }
+            /^[a-z_]+ workload: listed [0-9.]+ bytes a cycle per engine$/ { listed = $4; listed_lines++ }
             /^FIGURE engine_bytes_per_cycle / { printed = $3; figure_lines++ }
             /^FIGURE cycles / { printed_cycles = $3; cycle_lines++ }
             /^BENCH (PASS|FAIL)$/ { verdict = $0 }
             /^ERROR / { last_error = $0 }
             END {
-                if (workload != 1 || figure_lines != 1 || cycle_lines != 1 || cycles <= 0) exit 1
+                if (workload != 1 || listed_lines != 1 || figure_lines != 1 || cycle_lines != 1 || cycles <= 0) exit 1
                 exact = bytes / cycles / engines
                 if (printed_cycles != cycles || exact - printed > 0.005 || printed - exact > 0.005) exit 1
-                if (verdict == "BENCH FAIL" && last_error !~ /below the sustained 4$/) exit 1
+                if (verdict == "BENCH FAIL" && (printed >= listed || last_error !~ / below the listed [0-9.]+$/)) exit 1
                 if (verdict != "BENCH PASS" && verdict != "BENCH FAIL") exit 1
-                printf "%s %d %.4f %.2f %d %d\n", config, seed, exact, exact * engines, cycles, engines
+                printf "%s %d %.4f %.2f %d %d %.2f\n", config, seed, exact, exact * engines, cycles, engines, listed
             }' $log >> $figures; then
             echo "throughput: $config seed $seed: no parsed figure, see $log" >&2
             status=2
@@ -140,18 +148,29 @@ for config in $configs; do
         status=2
         continue
     fi
-    sort -g -k 3 $figures | awk -v threshold=$threshold -v target=${target_of[$config]} -v config=$config \
-            -v listed=${listed_of[$config]:-none} '
-        { value[NR] = $3; block[NR] = $4; if ($3 < threshold) under++; if (listed != "none" && $3 < listed) short++ }
+    sort -g -k 3 $figures | awk -v threshold=$threshold -v target=${target_of[$config]} -v config=$config '
+        { value[NR] = $3; block[NR] = $4; if ($3 < threshold) under++
+          if (NR == 1) listed = $7; else if ($7 != listed) listed = "mixed"
+          if ($7 > 0 && $3 < $7) short++ }
         END {
             middle = (NR % 2) ? value[(NR + 1) / 2] : (value[NR / 2] + value[NR / 2 + 1]) / 2
             printf "%s: worst %.2f, median %.2f, best %.2f bytes a cycle per engine (block %.2f to %.2f) over %d draws, %d under %.2f%s\n",
                 config, value[1], middle, value[NR], block[1], block[NR], NR, under, threshold,
                 target == "yes" ? "" : " (not a target)"
-            if (listed != "none")
+            if (listed == "mixed") {
+                printf "%s: the draws give different listed figures\n", config
+                exit 2
+            }
+            if (listed > 0)
                 printf "%s: %d draws under the listed %.2f\n", config, short, listed
             exit ((target == "yes" && under > 0) || short > 0) ? 1 : 0
-        }' || { [ $status -eq 2 ] || status=1; }
+        }' || result=$?
+    if [ "${result:-0}" -eq 2 ]; then
+        status=2
+    elif [ "${result:-0}" -ne 0 ] && [ $status -ne 2 ]; then
+        status=1
+    fi
+    result=0
 done
 
 case $status in
