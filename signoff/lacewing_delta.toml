@@ -116,8 +116,8 @@ load_ff = 5
 # delta literals, and prints FIGURE engine_bytes_per_cycle under the base's
 # name. The command takes bench figures from the passing run named
 # workload, so bench_engine_bytes_per_cycle here is the delta's figure, held
-# to the same 4 bytes a cycle per engine as the base. The run fails below 4,
-# and the goal then fails for want of the figure.
+# to the same 4 bytes a cycle per engine as the base. The run itself fails
+# only on its output and below the case's listed figure (2.40).
 [[goal]]
 figure = "bench_engine_bytes_per_cycle"
 min = 4.0
