@@ -44,30 +44,22 @@ export FILL_CELLS      := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 # (runs/route_balanced.rst).
 export ROUTE_THREADS   ?= 14
 
-# The ECO reads extracted parasitics of final.odb: the flow's own, or
-# signoff's parasitics/CORNER.spef. The GDS, the views and sign-off take the
-# layout that HANDOFF names.
-export ECO_SPEF_SLOW   ?= $(B)/final.spef
-export ECO_SPEF_FAST   ?= $(B)/final.spef
-# Last pass of the ECO's detailed router, counted from 0.
-export ECO_ROUTE_PASSES ?= 10
-# Clock leaf nets with a sink over this slew at SS get their buffer moved to
-# their sinks by the ECO, if it stands further than ECO_LEAF_DISTANCE (um)
-# from their centre, and are routed again otherwise. Wire slew changes
-# little between corners here, and SS is the slower, so this covers every
-# pin over the 60 ps that sign-off allows at TT. Data nets are repaired to
-# the slew limit less ECO_SLEW_MARGIN percent.
-export ECO_CLOCK_SLEW  ?= 60
-export ECO_LEAF_DISTANCE ?= 5
-# Loads of such a net further than ECO_CLONE_DISTANCE (um) from its buffer,
-# in groups whose members stand within ECO_GROUP_DISTANCE of another, get a
-# copy of the buffer at their centre (flow/eco.tcl, far groups).
-export ECO_CLONE_DISTANCE ?= 15
-export ECO_GROUP_DISTANCE ?= 10
-# A group whose centre lies further than ECO_CLONE_REACH (um) from the
-# buffer gets no copy: the copy's input wire would load the parent net.
-export ECO_CLONE_REACH ?= 40
+# ECO on the layout after the Vt rounds, one corner a session as sign-off
+# times (flow/eco.sh). A hold path under ECO_HOLD_TARGET (ps) at FF that the
+# rounds left gets a delay cell on the pin of its path with the most setup
+# slack at SS, HB1xp67 for a need up to ECO_HOLD_SMALL and HB2xp67 above,
+# where that pin keeps ECO_HOLD_SETUP_GUARD beyond the cell's delay. A data
+# net with a pin over ECO_SLEW_LIMIT less ECO_SLEW_MARGIN percent at SS or
+# FF gets a buffer. The GDS, the views and sign-off take the layout that
+# HANDOFF names.
+export ECO_FROM        ?= vtclose
+export ECO_HOLD_TARGET ?= 3
+export ECO_HOLD_SMALL  ?= 10
+export ECO_HOLD_SETUP_GUARD ?= 20
+export ECO_SLEW_LIMIT  ?= 320
 export ECO_SLEW_MARGIN ?= 10
+# Last pass of each ECO routing round, counted from 0.
+export ECO_ROUTE_PASSES ?= 8
 # The layout that the Vt swap starts from. The ECO's clock leaf split made
 # the tree worse on extracted wires (runs/eco_stage.rst), so the swap takes
 # the routed layout.
@@ -94,7 +86,7 @@ cts_SETTINGS := CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_STEP 
 groute_SETTINGS := CTS_BUFFER CTS_DELAY_STEP CTS_BRANCH_FANOUT ROUTE_CLOCK_ROUNDS ROUTE_CLOCK_ROUNDS_AFTER ROUTE_LAYER_ADJUSTMENT ROUTE_REPAIR ROUTE_SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS TNS_END_PERCENT
 route_SETTINGS := ROUTE_THREADS
 final_SETTINGS := FILL_CELLS
-eco_SETTINGS := ECO_SPEF_SLOW ECO_SPEF_FAST ECO_CLOCK_SLEW ECO_LEAF_DISTANCE ECO_CLONE_DISTANCE ECO_GROUP_DISTANCE ECO_CLONE_REACH ECO_SLEW_MARGIN FILL_CELLS ECO_ROUTE_PASSES
+eco_SETTINGS := ECO_FROM ECO_HOLD_TARGET ECO_HOLD_SMALL ECO_HOLD_SETUP_GUARD ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_ROUTE_PASSES FILL_CELLS ROUTE_THREADS MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
 vtswap_SETTINGS := SETUP_MARGIN VTSWAP_FROM
 vtrounds_SETTINGS := SETUP_MARGIN VTCLOSE_FROM VTCLOSE_ROUNDS VT_HOLD_TARGET VT_HOLD_GUARD VT_HOLD_GAIN VT_SETUP_GUARD VT_SLEW_GUARD
 gds_SETTINGS := HANDOFF
@@ -136,9 +128,8 @@ $(B)/route.sig: $(B)/groute.sig FORCE
 $(B)/final.sig: $(B)/route.sig FORCE
 	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/finish.tcl $(SDC))
 
-# The parasitics count by content, so they must exist before the signature.
-$(B)/eco.sig: $(B)/final.sig FORCE | $(B)/final.odb
-	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/eco.tcl flow/clock_nets.tcl $(SDC) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
+$(B)/eco.sig: $(B)/$(ECO_FROM).sig FORCE | $(B)/$(ECO_FROM).odb
+	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/vt.tcl flow/vtclose_cells.tcl flow/eco.sh flow/eco_time.tcl flow/eco_apply.tcl flow/eco.tcl $(SDC))
 
 $(B)/vtswap.sig: $(B)/$(VTSWAP_FROM).sig FORCE | $(B)/$(VTSWAP_FROM).odb
 	$(call signature,$< $(FLOW_COMMON) $(BACKEND_TCL) flow/vt.tcl flow/vtswap.tcl $(SDC))
@@ -179,7 +170,13 @@ $(B)/final.odb: $(B)/final.sig | $(B)/route.odb
 
 $(B)/final.def $(B)/final.spef: $(B)/final.odb ;
 
-$(B)/eco.odb: $(B)/eco.sig | $(B)/final.odb
+# The fixes' lines go to the summary; each session's log is under logs/.
+$(B)/eco.edited.odb: $(B)/eco.sig | $(B)/$(ECO_FROM).odb
+	@mkdir -p $(LOGS) $(B)/reports
+	flow/eco.sh > $(B)/reports/eco_fixes.txt
+	cat $(B)/reports/eco_fixes.txt
+
+$(B)/eco.odb: $(B)/eco.edited.odb
 	$(call backend_stage,eco)
 
 $(B)/eco.def $(B)/eco.spef: $(B)/eco.odb ;
