@@ -349,7 +349,9 @@ routing, DRC, LVS, power grid and IR drop pass. The rows of
   and pin order equal the base's, setup passes (+11.9 ps at SS), but one
   endpoint misses hold at FF by 5.3 ps, the ``aclk`` port skew is 62.6 ps
   at SS against 50, 7 clock pins exceed 60 ps at TT, 6 data pins at SS
-  and 11 at FF exceed the slew limit, and its coverage, mutants, power
-  and IR drop are not measured because its workload run fails on
-  throughput. Its views pass ``make check-views`` at every corner.
+  and 11 at FF exceed the slew limit, and its throughput on delta chunks
+  is 2.47 bytes a cycle per engine against 4. Its bench, coverage,
+  mutants, gate-level runs, power and IR drop pass
+  (``runs/delta_bench_measured.rst``). Its views pass ``make
+  check-views`` at every corner.
 - Two mutants survive in the testbench's mutant check (``tb/README.rst``).

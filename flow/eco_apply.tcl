@@ -303,13 +303,21 @@ if {![design_is_routed]} {
 }
 
 # FILL AND CHECKS
-filler_placement $::env(FILL_CELLS)
+# The Vt rounds placed SLVT and RVT cells, whose implants take fillers of
+# their own Vt (DPL-0050 with the LVT fillers alone).
+set fillers {}
+foreach cell $::env(FILL_CELLS) {
+    foreach flavor {L SL R} {
+        lappend fillers [regsub {_L$} $cell _$flavor]
+    }
+}
+filler_placement $fillers
 global_connect
-tee -file $build/reports/eco_checks.txt -quiet {
+tee -file $build/reports/eco_checks.txt -quiet [list uplevel #0 {
     check_placement -verbose
     check_power_grid -net VDD
     check_power_grid -net VSS
-}
+}]
 set channel [open $build/reports/eco_checks.txt]
 set text [read $channel]
 close $channel

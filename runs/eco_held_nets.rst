@@ -66,3 +66,17 @@ preferred points and each master's pin access), ``pin_access`` and the
 first router pass ran through (10 min 37 s, 22.3 GB). The probe's single
 cell met no moved cell's pin, which is why it passed. The stage now clears
 them ahead of the router.
+
+Base result
+-----------
+
+``make eco`` on the base (40 slew buffers, no hold fix needed) routed in
+two rounds (80 nets, then 6) to 0 markers and 0 antenna violations. Its
+finish step first failed on the fillers (``DPL-0050``, no SLVT filler) and
+then on the checks' report command; both were mended, and the finish step
+and ``flow/eco.tcl`` were then run by hand on the round-1 database, so
+``eco.sig`` is stale and ``make eco`` reruns the stage. The flow's
+two-corner report of ``eco.odb``: setup +15.5 ps SS, hold +4.0 ps FF, and
+5 pins still over a limit in its violator list (not read pin by pin). The
+database was not judged by sign-off, and the delta's ECO was stopped for
+memory beside the delta sign-off.
