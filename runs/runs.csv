@@ -106,3 +106,8 @@ relayout2_check_views,4,313.2,own checks,,,,,,,,"make check-views THREADS=3 with
 relayout2_delta_route,4,313.2,detailed route,,,,,0,,,"make delta-route at 981327e from the delta global route (-34.0 ps setup SS, -13.9 ps hold FF): 0 markers, 0 antenna, 2 h 12 min router, 14 threads, peak 47.8 GB; finish -67.1 ps setup SS, -21.7 ps hold FF (flow's report) (runs/relayout.rst)"
 relayout2_delta_signoff,4,313.2,sign-off,11.9,0,-5.3,,0,29027.9,196130,"signoff run signoff/lacewing_delta.toml -j 11 --record at 0745311 on vtclose.odb after Vt rounds (348 SLVT, 19 RVT), signoff 1.6d: SIGNOFF FAIL, 19 groups pass incl. frozen, DRC, LVS, rtl; hold -5.3 ps FF on 1 endpoint, port skew 62.6 ps SS, 7 clock pins over 60 ps TT, 6/11 data pins over 320 ps SS/FF; coverage, mutants, power, IR unmeasured as the delta workload run fails throughput (2.47); rows added to signoff/pending after the run (runs/relayout.rst)"
 relayout2_delta_own_checks,4,313.2,own checks,,,,,,,,"beside the delta sign-off on vtclose.odb: floorplan 0 failed (57.7%); scan-shift PASS; fourstate PASS; clock-report open (120.9 ps aclk spread SS, 12 pins over 60 ps TT); check-views PASS at SS, TT, FF (runs/relayout.rst)"
+delta_bench_measured,4,313.2,sign-off (--only),,,,,,,,"signoff --only bench,coverage,mutants,gatesim,power,ir at 89b9dc9 on the delta's vtclose.odb after the workload run judges its listed figure: all six pass; lines 99.8%, branches 99.7%, mutants 96.7%, 24 of 24 gate-level runs, 173.9 mW, IR 2.04% (runs/delta_bench_measured.rst)"
+relayout2_delta_signoff_measured,4,313.2,sign-off,,,,,0,,,"signoff run signoff/lacewing_delta.toml -j 8 --record at 6f29138 on vtclose.odb: SIGNOFF OPEN, 25 groups pass; slack, clocks, electrical and goals open on pending rows (figures in runs/signoff.csv)"
+eco_held_nets_probe,4,313.2,eco (probe),,,,,0,,,"one HB1xp67 on the delta's vtclose.odb with 196,929 nets held as special wiring: 24 nets routed, 0 markers after pass 0, 1 min 30 s, 7.6 GB (runs/eco_held_nets.rst)"
+eco_held_nets_crash,4,313.2,eco (crashed),,,,,,,,"make eco and make delta-eco with 40 fixes each: router reached 3 and 1 markers, then Signal 11 in dbITerm::setAccessPoint on stale access points after Vt moves; no database (runs/eco_held_nets.rst)"
+eco_held_nets_base,4,313.2,eco,15.5,0,4.0,,0,,,"make eco on the base's vtclose.odb: 40 slew buffers, 2 routing rounds (80 then 6 nets) to 0 markers, 0 antenna; finish step and flow/eco.tcl run by hand after the fill and check fixes; flow's two-corner report +15.5 ps setup SS, +4.0 ps hold FF; not signed off (runs/eco_held_nets.rst)"
