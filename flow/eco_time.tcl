@@ -69,6 +69,18 @@ proc slew_pins {} {
     return $pins
 }
 
+# The mean of the pins' box centres, in database units.
+proc pin_centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set x [expr {$x + [$box xCenter]}]
+        set y [expr {$y + [$box yCenter]}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 set out [open $::env(ECO_TSV).partial w]
 if {$role eq "fast"} {
     # HOLD: each endpoint's worst path under the target, with every data
@@ -176,16 +188,7 @@ if {$role eq "fast"} {
         }
         if {$strong} {
             set loads $iterms
-            set x 0
-            set y 0
-            foreach iterm $loads {
-                set box [$iterm getBBox]
-                set x [expr {$x + [$box xCenter]}]
-                set y [expr {$y + [$box yCenter]}]
-            }
-            set x [expr {round($x / [llength $loads])}]
-            set y [expr {round($y / [llength $loads])}]
-            set cell [expr {[llength $loads] > 12 ? "BUFx8_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+            lassign [pin_centre $loads] x y
         } else {
             set loads {}
             foreach iterm [$net getITerms] {
@@ -194,19 +197,11 @@ if {$role eq "fast"} {
                 }
             }
             set box [$driver getBBox]
-            set x [$box xCenter]
-            set y [$box yCenter]
-            set load_x 0
-            set load_y 0
-            foreach iterm $loads {
-                set box [$iterm getBBox]
-                set load_x [expr {$load_x + [$box xCenter]}]
-                set load_y [expr {$load_y + [$box yCenter]}]
-            }
-            set x [expr {round(($x + $load_x / [llength $loads]) / 2)}]
-            set y [expr {round(($y + $load_y / [llength $loads]) / 2)}]
-            set cell [expr {[llength $loads] > 12 ? "BUFx8_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+            lassign [pin_centre $loads] load_x load_y
+            set x [expr {round(([$box xCenter] + $load_x) / 2)}]
+            set y [expr {round(([$box yCenter] + $load_y) / 2)}]
         }
+        set cell [expr {[llength $loads] > 12 ? "BUFx8_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
         # A pin that takes a hold cell stays on the net.
         set names {}
         foreach iterm $loads {
