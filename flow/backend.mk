@@ -50,14 +50,27 @@ export ROUTE_THREADS   ?= 14
 # slack at SS, HB1xp67 for a need up to ECO_HOLD_SMALL and HB2xp67 above,
 # where that pin keeps ECO_HOLD_SETUP_GUARD beyond the cell's delay. A data
 # net with a pin over ECO_SLEW_LIMIT less ECO_SLEW_MARGIN percent at SS or
-# FF gets a buffer. The GDS, the views and sign-off take the layout that
-# HANDOFF names.
+# FF gets a buffer; a strong buffer's pins over the bar, fewer than
+# ECO_SLEW_GROUP, get a repeater halfway to them (flow/eco_time.tcl). The
+# GDS, the views and sign-off take the layout that HANDOFF names.
 export ECO_FROM        ?= vtclose
 export ECO_HOLD_TARGET ?= 3
 export ECO_HOLD_SMALL  ?= 10
 export ECO_HOLD_SETUP_GUARD ?= 20
 export ECO_SLEW_LIMIT  ?= 320
 export ECO_SLEW_MARGIN ?= 10
+export ECO_SLEW_GROUP  ?= 4
+# A register clock pin over ECO_CLOCK_SLEW (ps) less ECO_CLOCK_MARGIN percent
+# at TT moves to a leaf net of its clock whose buffer stands within
+# ECO_CLOCK_REACH um and within half its own buffer's distance, whose
+# registers are clocked within ECO_CLOCK_SHIFT (ps) of the pin, where its
+# launched and captured paths keep ECO_CLOCK_GUARD (ps) of hold at FF and
+# of setup at SS after the change in clock arrival.
+export ECO_CLOCK_SLEW  ?= 60
+export ECO_CLOCK_MARGIN ?= 10
+export ECO_CLOCK_REACH ?= 20
+export ECO_CLOCK_SHIFT ?= 50
+export ECO_CLOCK_GUARD ?= 10
 # Last pass of each ECO routing round, counted from 0.
 export ECO_ROUTE_PASSES ?= 8
 # The layout that the Vt swap starts from. The ECO's clock leaf split made
@@ -86,7 +99,7 @@ cts_SETTINGS := CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_STEP 
 groute_SETTINGS := CTS_BUFFER CTS_DELAY_STEP CTS_BRANCH_FANOUT ROUTE_CLOCK_ROUNDS ROUTE_CLOCK_ROUNDS_AFTER ROUTE_LAYER_ADJUSTMENT ROUTE_REPAIR ROUTE_SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS TNS_END_PERCENT
 route_SETTINGS := ROUTE_THREADS
 final_SETTINGS := FILL_CELLS
-eco_SETTINGS := ECO_FROM ECO_HOLD_TARGET ECO_HOLD_SMALL ECO_HOLD_SETUP_GUARD ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_ROUTE_PASSES FILL_CELLS ROUTE_THREADS MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
+eco_SETTINGS := ECO_FROM ECO_HOLD_TARGET ECO_HOLD_SMALL ECO_HOLD_SETUP_GUARD ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_SLEW_GROUP ECO_CLOCK_SLEW ECO_CLOCK_MARGIN ECO_CLOCK_REACH ECO_CLOCK_SHIFT ECO_CLOCK_GUARD ECO_ROUTE_PASSES FILL_CELLS ROUTE_THREADS MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
 vtswap_SETTINGS := SETUP_MARGIN VTSWAP_FROM
 vtrounds_SETTINGS := SETUP_MARGIN VTCLOSE_FROM VTCLOSE_ROUNDS VT_HOLD_TARGET VT_HOLD_GUARD VT_HOLD_GAIN VT_SETUP_GUARD VT_SLEW_GUARD
 gds_SETTINGS := HANDOFF

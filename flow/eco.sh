@@ -1,6 +1,7 @@
 #!/bin/bash
 # ECO: FIXES
-# Times the fast corner, then the slow corner, each in a session of its own
+# Times the typical corner (clock pin slew, which sign-off reads there), the
+# fast corner, then the slow corner, each in a session of its own
 # (flow/eco_time.tcl), and makes the fixes that the slow session chose, with
 # their routing (flow/eco_apply.tcl). Every session's log is kept, and any
 # failing session fails the step.
@@ -13,14 +14,16 @@ mkdir -p "$work" "$logs" "$BUILD_DIR/reports"
 export ECO_DB=$BUILD_DIR/$ECO_FROM.odb
 export ECO_SPEF=$BUILD_DIR/$ECO_FROM.spef
 
-ECO_ROLE=fast ECO_CORNER=FF ECO_TSV=$work/FF.tsv \
+ECO_ROLE=clock ECO_CORNER=TT ECO_TSV=$work/TT.tsv \
+    $openroad flow/eco_time.tcl > "$logs/eco_TT.log" 2>&1
+ECO_ROLE=fast ECO_CORNER=FF ECO_TSV=$work/FF.tsv ECO_CLOCK_TSV=$work/TT.tsv \
     $openroad flow/eco_time.tcl > "$logs/eco_FF.log" 2>&1
 ECO_ROLE=slow ECO_CORNER=SS ECO_TSV=$work/SS.tsv ECO_FAST_TSV=$work/FF.tsv \
     $openroad flow/eco_time.tcl > "$logs/eco_SS.log" 2>&1
-for corner in FF SS; do
+for corner in TT FF SS; do
     grep "^eco:" "$logs/eco_$corner.log" | sed "s/^/$corner: /"
 done
-grep -E "^(hold|split)" "$work/SS.tsv" > "$work/fixes.tsv" || true
+grep -E "^(hold|split|clock)" "$work/SS.tsv" > "$work/fixes.tsv" || true
 
 # Routing rounds: the nets of the markers that a round leaves are routed in
 # the next, up to five rounds; then up to three rounds of antenna repair.
@@ -56,7 +59,7 @@ while [ "$markers" -eq 0 ]; do
     antenna_rounds=$((antenna_rounds + 1))
 done
 {
-    echo "fixes: $(grep -c "^hold" "$work/fixes.tsv" || true) hold cells, $(grep -c "^split" "$work/fixes.tsv" || true) slew buffers"
+    echo "fixes: $(grep -c "^hold" "$work/fixes.tsv" || true) hold cells, $(grep -c "^split" "$work/fixes.tsv" || true) slew buffers, $(grep -c "^clock" "$work/fixes.tsv" || true) clock pin moves"
     echo "routing rounds: $((round + 1)), of them for antennas: $antenna_rounds"
     echo "nets with router markers after the last round: $markers"
     echo "nets over the antenna rule after the last round: ${antennas:-not checked}"

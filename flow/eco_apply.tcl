@@ -137,7 +137,7 @@ if {$step eq "edit"} {
     # EDITS
     set added {}
     set changed {}
-    set counts {hold 0 split 0}
+    set counts {hold 0 split 0 clock 0}
     set channel [open $::env(ECO_FIXES)]
     foreach line [split [read $channel] \n] {
         if {$line eq ""} {
@@ -167,6 +167,26 @@ if {$step eq "edit"} {
                 }
                 lassign [add_buffer eco_slew_$index $cell $x $y $net $loads] inst net output
             }
+            clock {
+                # A register clock pin moves to another leaf net of its
+                # clock (eco_time.tcl); both nets are routed again.
+                lassign $fields kind inst_name term from_name to_name
+                set iterm [find_iterm $inst_name $term]
+                set net [$block findNet $from_name]
+                set output [$block findNet $to_name]
+                if {$net eq "NULL" || $output eq "NULL"} {
+                    error "eco: no net $from_name or $to_name"
+                }
+                if {[$iterm getNet] ne $net} {
+                    error "eco: $inst_name/$term is not on $from_name"
+                }
+                $iterm disconnect
+                $iterm connect $output
+                dict incr counts $kind
+                dict set changed [$net getName] $net
+                dict set changed [$output getName] $output
+                continue
+            }
             default {
                 error "eco: unknown line in $::env(ECO_FIXES): $line"
             }
@@ -177,7 +197,7 @@ if {$step eq "edit"} {
         dict set changed [$output getName] $output
     }
     close $channel
-    puts "eco: [dict get $counts hold] hold cells, [dict get $counts split] slew buffers"
+    puts "eco: [dict get $counts hold] hold cells, [dict get $counts split] slew buffers, [dict get $counts clock] clock pin moves"
 
     # LEGALIZATION
     # Fillers go, every other placed cell is locked, and only the new cells move.
