@@ -1,0 +1,81 @@
+ECO with clock pin moves
+========================
+
+The ECO stage of ``runs/eco_held_nets.rst`` mended data slew only: clock
+pin slew at TT, which sign-off's ``clocks`` group reads, stayed open on
+both revisions, and the base run left 5 data pins over the slew limit in
+the flow's report. This run adds clock pin moves and changes where a
+strong buffer's few far pins get their buffer. Both revisions ran
+``make eco`` / ``make delta-eco`` from ``vtclose.odb`` with the scripts of
+``00c065a`` (``flow/eco.sh``, ``flow/eco_time.tcl``,
+``flow/eco_apply.tcl``), and the base's result became the hand-off
+layout (``HANDOFF = eco``).
+
+Why the clock pins miss
+-----------------------
+
+A scratch session on the delta's ``vtclose.odb`` at TT (sign-off's
+extraction, the ``func`` constraints) listed every register clock pin over
+50 ps with its leaf net. Every leaf driver there is already a BUFx12f, so
+drive strength is not the cause: the pins over the limit are the far ones
+on their leaf, and the near pins of the same net read 20 to 25 ps. Bank
+10's port slot 1 data[63] stands 57.6 um from its leaf buffer at 83.0 ps,
+while another leaf buffer of the same gated clock stands 4.9 um from it.
+The leaves are routed from M2 up (``runs/clock_leaf_wires.rst``), so the
+long branch is resistive.
+
+Method
+------
+
+A third timing session, at TT, lists each register clock pin over 54 ps
+(60 ps less 10%) and looks for another leaf net of the same clock, that
+is, one whose buffer chain reaches the same net through buffers alone,
+whose buffer stands within 20 um of the pin and within half the distance
+of the pin's own buffer. The move would clock the pin as that leaf's
+registers are clocked; the shift is estimated from their mean arrival.
+A move over 50 ps at TT is left: leaves of one clock are not balanced to
+each other, and on the delta three pins of bank 9's write entry 3 would
+have moved 64 ps earlier. The FF session keeps a move only where the
+paths that the register launches (earlier clock) or captures (later
+clock) keep 10 ps of hold after the shift; the SS session likewise for
+setup. The edit step reconnects the pin and routes both leaf nets with
+every other net held.
+
+A strong buffer whose pins over the data slew bar are fewer than 4 now
+gets its buffer halfway between the driver and those pins, as a repeater.
+The base's earlier run put a BUFx4f beside a lone BUFx2 155 um from its
+BUFx5 driver, and the buffer's own input then read 408 ps at SS; the
+rerouted net also lifted four write-entry data[18] pins of the same net
+to 328 to 369 ps.
+
+Sessions
+--------
+
+==========================  ==========================  ==========================
+Revision                    Base                        Delta
+==========================  ==========================  ==========================
+Clock pins over 54 ps, TT   10                          14
+With a nearer leaf          7                           8 (3 more over 50 ps)
+Kept at FF (hold guard)     6                           6
+Kept at SS (setup guard)    6                           6
+Hold cells                  0                           1 (HB1xp67 at ``_309412_``)
+Slew buffers                40                          39
+Routing rounds              2 (91 nets, then 6)         see below
+Markers, antenna after      0, 0                        see below
+==========================  ==========================  ==========================
+
+The base pins left: input unit engine 0 staging out_data[40] (84.2 ps,
+62.1 um from its buffer), bank 11 write entry 2 data[30] (131.9 ps,
+41.4 um) and write entry 3 data[36] (82.2 ps, 38.3 um) have no leaf of
+their clock near; bank 2 port slot 0 engine[1] (68.2 ps) would leave
+-9.5 ps of hold at FF after its -26.6 ps shift. The moves made on the
+base shift their pins by -0.1 to -50.5 ps at SS.
+
+Flow report of the base's ``eco.odb`` (both corners in one session, the
+flow's extraction): setup +15.5 ps at SS, hold +4.1 ps at FF, no pin in
+the slew violator list.
+
+.. image:: eco_clock_moves_density.png
+   :width: 500
+
+Placement density of the base's ``eco.odb`` (``make eco-image``).
