@@ -34,9 +34,9 @@ export MACRO_ROWS_HALO_X := $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y := $(MACRO_HALO)
 
 # HAND-OFF
-# The layout that is signed off and handed on: the ECO on the routed layout
-# after the Vt rounds (eco), or an earlier one (vtclose, vtswap, final).
-export HANDOFF ?= eco
+# The layout that is signed off and handed on: the routed layout after the
+# Vt rounds (vtclose), or an earlier one (vtswap, final, eco).
+export HANDOFF ?= vtclose
 
 # POWER GRID
 export STRAP_PITCH     := 5.4

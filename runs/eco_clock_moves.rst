@@ -8,8 +8,9 @@ the flow's report. This run adds clock pin moves and changes where a
 strong buffer's few far pins get their buffer. Both revisions ran
 ``make eco`` / ``make delta-eco`` from ``vtclose.odb`` with the scripts of
 ``00c065a`` (``flow/eco.sh``, ``flow/eco_time.tcl``,
-``flow/eco_apply.tcl``), and the base's result became the hand-off
-layout (``HANDOFF = eco``).
+``flow/eco_apply.tcl``). Sign-off found corner-to-corner spacing
+violations at the nets that the ECO routed (below), so the hand-off layout
+stays the one after the Vt rounds (``HANDOFF = vtclose``).
 
 Why the clock pins miss
 -----------------------
@@ -60,8 +61,9 @@ Kept at FF (hold guard)     6                           6
 Kept at SS (setup guard)    6                           6
 Hold cells                  0                           1 (HB1xp67 at ``_309412_``)
 Slew buffers                40                          39
-Routing rounds              2 (91 nets, then 6)         see below
-Markers, antenna after      0, 0                        see below
+Routing rounds              2 (91 nets, then 6)         2 (90 nets, then 2)
+Markers, antenna after      0, 0                        0, 0
+Stage time                  about 45 min                about 40 min
 ==========================  ==========================  ==========================
 
 The base pins left: input unit engine 0 staging out_data[40] (84.2 ps,
@@ -73,7 +75,42 @@ base shift their pins by -0.1 to -50.5 ps at SS.
 
 Flow report of the base's ``eco.odb`` (both corners in one session, the
 flow's extraction): setup +15.5 ps at SS, hold +4.1 ps at FF, no pin in
-the slew violator list.
+the slew violator list. The delta's flow report reads -24.6 ps setup at
+SS and -19.1 ps hold at FF, against -25.7 and -19.4 on its
+``vtclose.odb``: this two-corner report of the delta has read so since
+the Vt rounds, where sign-off reads +11.9 ps setup and -5.3 ps hold.
+
+Delta: sign-off of the timing and layout groups
+-----------------------------------------------
+
+``signoff run signoff/lacewing_delta.toml -j 4 --only
+slack,clocks,electrical,routing,drc,lvs --out build/signoff-delta-eco34``
+on the delta's ``eco.odb`` and its GDS (``make delta-gds``):
+
+- ``slack`` and ``electrical``: nothing fails. The only failed items are
+  the pending rows for the delta's hold miss at FF and its slew misses,
+  under which nothing fails any more ("remove the row"). The hold cell
+  and the 39 slew buffers mend what they were chosen for.
+- ``lvs`` passes.
+- ``drc`` fails: 9 markers of ``M2.S.6`` and 9 of ``M3.S.6``
+  (corner-to-corner spacing of 20 nm) in the 128 of 640 windows that the
+  deck ran on, which stock blocks do not have.
+
+
+Corner spacing at the routed nets
+---------------------------------
+
+A scratch session on the base's ``eco.odb`` read the markers of sign-off's
+``drc/violations.txt`` (base run below) and the wires of the 91 nets that
+the ECO routed: 20 of its 22 ``M2.S.6`` and ``M3.S.6`` markers lie within
+80 nm of a wire or via of those nets (slew buffers' input and output nets,
+the broadcast ``eng_wr_data`` nets); two, at (131.32, 97.0x), lie near
+none of them. The layout before the ECO passed the same deck
+(``runs/relayout.rst``). The routing rounds hold every other net as
+special wiring, and the detailed router's own check of the round reported
+no marker, so its check against the held shapes misses this rule. A
+round that routes the ECO's nets with their neighbours as ordinary nets,
+or a check of the released layout ahead of fill, has not been tried.
 
 .. image:: eco_clock_moves_density.png
    :width: 500
