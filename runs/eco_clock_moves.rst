@@ -91,11 +91,43 @@ on the delta's ``eco.odb`` and its GDS (``make delta-gds``):
   the pending rows for the delta's hold miss at FF and its slew misses,
   under which nothing fails any more ("remove the row"). The hold cell
   and the 39 slew buffers mend what they were chosen for.
+- ``clocks``: 2 of 32,719 clock pins over 60 ps at TT, up to 67.5 ps at
+  bank 8's write entry 0 data[22] (7 pins, up to 83.0 ps, on
+  ``vtclose.odb``); both have no leaf of their clock near. Port skew is
+  as before: 61.8 ps at SS (4 of 668 port registers), 55.6 ps at TT and
+  52.8 ps at FF, the latest bank 1's write entry 0 pending register,
+  which the ECO does not touch.
 - ``lvs`` passes.
 - ``drc`` fails: 9 markers of ``M2.S.6`` and 9 of ``M3.S.6``
   (corner-to-corner spacing of 20 nm) in the 128 of 640 windows that the
   deck ran on, which stock blocks do not have.
 
+
+Base: full sign-off
+-------------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` with ``HANDOFF=eco``
+(the base's ``eco.odb``, its GDS and views). Groups read before this
+record was written:
+
+- ``slack`` passes at every corner, and ``electrical`` has nothing
+  failing: its only failed item is the pending row for the 4 SS and 58 FF
+  slew pins of ``vtclose.odb``, under which nothing fails any more.
+- ``clocks``: 3 of 32,261 clock pins over 60 ps at TT, up to 134.1 ps at
+  bank 11's write entry 2 data[30] (9 pins, up to 131.9 ps, on
+  ``vtclose.odb``): the three pins for which no leaf of their clock stands
+  near. Port skew passes.
+- ``drc`` fails: 6 markers of ``M2.S.6`` and 16 of ``M3.S.6`` in 128 of
+  640 windows, which stock blocks do not have.
+- lock, design, size, structure, equiv, bench, coverage, grid, mutants,
+  crossings, rtl, lvs, gatesim, parasitics, corners, placement,
+  exceptions, constrained, sdc and macros pass.
+
+The remaining groups (routing, power, IR drop) and the verdict had not
+been read when this record was written; with ``drc`` failing outside the
+pending list the verdict cannot be better than SIGNOFF FAIL. The csv
+that ``--record`` renews was not kept, since this layout is not the
+hand-off.
 
 Corner spacing at the routed nets
 ---------------------------------

@@ -111,3 +111,7 @@ relayout2_delta_signoff_measured,4,313.2,sign-off,,,,,0,,,"signoff run signoff/l
 eco_held_nets_probe,4,313.2,eco (probe),,,,,0,,,"one HB1xp67 on the delta's vtclose.odb with 196,929 nets held as special wiring: 24 nets routed, 0 markers after pass 0, 1 min 30 s, 7.6 GB (runs/eco_held_nets.rst)"
 eco_held_nets_crash,4,313.2,eco (crashed),,,,,,,,"make eco and make delta-eco with 40 fixes each: router reached 3 and 1 markers, then Signal 11 in dbITerm::setAccessPoint on stale access points after Vt moves; no database (runs/eco_held_nets.rst)"
 eco_held_nets_base,4,313.2,eco,15.5,0,4.0,,0,,,"make eco on the base's vtclose.odb: 40 slew buffers, 2 routing rounds (80 then 6 nets) to 0 markers, 0 antenna; finish step and flow/eco.tcl run by hand after the fill and check fixes; flow's two-corner report +15.5 ps setup SS, +4.0 ps hold FF; not signed off (runs/eco_held_nets.rst)"
+eco_clock_moves_base,4,313.2,eco,15.5,0,4.1,,,,,"make eco at 00c065a on the base's vtclose.odb: 40 slew buffers, 6 of 10 clock pins over 54 ps at TT moved to a nearer leaf, 2 routing rounds (91 then 6 nets) to 0 markers, 0 antenna; flow's two-corner report +15.5 ps setup SS, +4.1 ps hold FF, no slew violator (runs/eco_clock_moves.rst)"
+eco_clock_moves_delta,4,313.2,eco,-24.6,-645.0,-19.1,,,,,"make delta-eco at 00c065a on the delta's vtclose.odb: 1 hold cell, 39 slew buffers, 6 clock pin moves, 2 routing rounds (90 then 2 nets) to 0 markers, 0 antenna; the flow's two-corner report reads as on vtclose.odb (-25.7, -19.4) (runs/eco_clock_moves.rst)"
+eco_clock_moves_delta_signoff,4,313.2,sign-off (--only),,,,,18,,,"signoff --only slack,clocks,electrical,routing,drc,lvs on the delta's eco.odb: slack and electrical have nothing failing (only their pending rows fail, as stale), clocks: 2 pins over 60 ps at TT (was 7), port skew 61.8 ps SS unchanged; lvs passes, drc fails on 9 M2.S.6 and 9 M3.S.6 corner-spacing markers at ECO-routed nets (runs/eco_clock_moves.rst)"
+eco_clock_moves_base_signoff,4,313.2,sign-off,,,,,22,,,"make signoff THREADS=12 SIGNOFF_FLAGS=--record with HANDOFF=eco on the base's eco.odb (csv not kept): slack passes, electrical has nothing failing (pending row stale), clocks 3 pins over 60 ps at TT (was 9), port skew passes, drc fails on 6 M2.S.6 and 16 M3.S.6 markers at ECO-routed nets; routing, power, IR and verdict not read at the time of the record (runs/eco_clock_moves.rst)"
