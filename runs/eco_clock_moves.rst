@@ -98,6 +98,15 @@ on the delta's ``eco.odb`` and its GDS (``make delta-gds``):
   52.8 ps at FF, the latest bank 1's write entry 0 pending register,
   which the ECO does not touch.
 - ``lvs`` passes.
+- ``routing`` fails (4 of 13 items): the router's own rules, held against
+  the routed wires, find Corner_Spacing on M2 (26), M3 (55), M4 (1) and
+  M5 (2), and Lef58EolKeepOut and Lef58SpacingEndOfLine on M3 to M5, each
+  between a net that the ECO routed (slew buffer nets, moved clock leaves,
+  the buffered nets) and a neighbour, e.g. ``_012439_`` and
+  ``eco_slew_10_net`` at (75.233, 168.885). So the detailed router knows
+  these rules but did not apply them against the held special wiring.
+- Verdict SIGNOFF FAIL (``--only``): routing, drc, and the two stale
+  pending rows; clocks open. Figures: setup +11.9 ps, hold +2.3 ps.
 - ``drc`` fails: 9 markers of ``M2.S.6`` and 9 of ``M3.S.6``
   (corner-to-corner spacing of 20 nm) in the 128 of 640 windows that the
   deck ran on, which stock blocks do not have.
@@ -123,8 +132,8 @@ record was written:
   crossings, rtl, lvs, gatesim, parasitics, corners, placement,
   exceptions, constrained, sdc and macros pass.
 
-The remaining groups (routing, power, IR drop) and the verdict had not
-been read when this record was written; with ``drc`` failing outside the
+``power`` passes. The remaining groups (routing, IR drop) and the verdict
+had not been read when this record was written, and the run was stopped; with ``drc`` failing outside the
 pending list the verdict cannot be better than SIGNOFF FAIL. The csv
 that ``--record`` renews was not kept, since this layout is not the
 hand-off.
