@@ -92,6 +92,17 @@ proc pin_centre {iterms} {
     return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
+# The cell pin that drives a net, or "" for none (the last output found).
+proc net_driver {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    return $driver
+}
+
 # CLOCK MOVES
 # A register clock pin far out on a leaf net reads the slew of the leaf's
 # long low-layer wire: the global router gives leaf nets the signal layers
@@ -108,12 +119,7 @@ proc pin_centre {iterms} {
 # The net above a clock net's chain of buffers.
 proc clock_source {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq "" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
             return $net
         }
@@ -163,6 +169,19 @@ proc unconstrained {slack} {
     return [expr {$slack eq "" || [string toupper $slack] in {INF -INF}}]
 }
 
+# The worst slack (min: hold, max: setup) through the pins that have a
+# timed path, or 1e9 where none has.
+proc worst_slack {pins side} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_$side]
+        if {![unconstrained $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 # A move, judged at this corner: the pin's clock arrives as the new leaf's
 # registers' do, DELTA earlier or later. Hold at the fast corner needs the
 # paths that the register launches to keep ECO_CLOCK_GUARD after an earlier
@@ -176,27 +195,8 @@ proc judge_move {inst_name to_net side} {
         error "eco: leaf net $to_net has no register clock pin"
     }
     set delta [expr {$then - $now}]
-    set slack_kind [expr {$side eq "min" ? "slack_min" : "slack_max"}]
-    set launch 1e9
-    foreach pin $outputs {
-        set slack [get_property $pin $slack_kind]
-        if {[unconstrained $slack]} {
-            continue
-        }
-        if {$slack < $launch} {
-            set launch $slack
-        }
-    }
-    set capture 1e9
-    foreach pin $inputs {
-        set slack [get_property $pin $slack_kind]
-        if {[unconstrained $slack]} {
-            continue
-        }
-        if {$slack < $capture} {
-            set capture $slack
-        }
-    }
+    set launch [worst_slack $outputs $side]
+    set capture [worst_slack $inputs $side]
     if {$side eq "min"} {
         # Hold: an earlier clock takes from the launched paths, a later one
         # from the captured.
@@ -217,12 +217,11 @@ if {$role eq "clock"} {
         if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
             continue
         }
-        set driver ""
+        set driver [net_driver $net]
         set registers 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match *ICG* [[[$iterm getInst] getMaster] getName]]} {
+            if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+                && ![string match *ICG* [[[$iterm getInst] getMaster] getName]]} {
                 incr registers
             }
         }
@@ -243,11 +242,14 @@ if {$role eq "clock"} {
             continue
         }
         set pin [get_pins -quiet "[$inst getName]/CLK"]
-        if {$pin eq "" || [get_property $pin slew_max] eq "" || [get_property $pin slew_max] <= $bar} {
+        if {$pin eq ""} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $bar} {
             continue
         }
         incr count
-        set slew [get_property $pin slew_max]
         set net [$iterm getNet]
         set box [$iterm getBBox]
         set source [clock_source $net]
@@ -389,12 +391,7 @@ if {$role eq "clock"} {
     }
     dict for {net_name iterms} $by_net {
         set net [$block findNet $net_name]
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} {
             puts "eco: net $net_name over the slew bar has no driving cell"
             continue
